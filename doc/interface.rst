@@ -1,0 +1,231 @@
+Genoa-PHV interface
+===================
+
+Genoa-PHV holds the packet header vector of one switch pipeline between the
+parser and the match-action stages. This document gives what is seen at the
+ports and in the registers, in enough detail to verify the block from it. The
+parameter ``NUM_CONTAINERS`` (N below) is 32 in the delivered block, and the
+RTL also builds at 24 and 28.
+
+Clocks, resets and modes
+------------------------
+
+=========== ======================= ==============================================
+Signal      Domain                  Meaning
+=========== ======================= ==============================================
+``clk``     core, 943 ps            every port except APB and scan
+``rst_n``   ``clk``                 core reset, active low, asynchronous assertion
+``pclk``    APB, 10 ns              asynchronous to ``clk``
+``presetn`` ``pclk``                APB reset, active low, asynchronous assertion
+``scan_en`` both                    scan shift enable, 0 in functional mode
+=========== ======================= ==============================================
+
+Each reset passes a two-flop synchronizer in its own domain and then acts
+synchronously. A domain is in reset from the first edge of its clock at which
+the synchronized reset is seen asserted up to and including the edge at which
+it is seen released. A transfer taken in the one or two cycles before a domain
+enters reset is discarded with the rest of the state. No port accepts a
+transfer while the logic behind it is in reset: every ``ready`` of the
+``clk`` domain is low while that domain is in reset, and APB transfers are
+answered with an error as described below.
+
+A reset of one domain alone:
+
+* ``rst_n`` clears the slots, the queues, the error counters and the tables.
+  The tables return to their pass-through values: every profile mask is all
+  ones and key slot k of every profile selects container k. Slot numbers
+  issued before the reset mean nothing after it, so the stages must reset their
+  key and write-back state with it.
+* ``presetn`` returns the APB slave to idle and abandons a transfer in flight.
+  A write whose request had already crossed into the ``clk`` domain may still
+  take effect. Nothing else is written.
+
+Handshakes
+----------
+
+Every ``valid``/``ready`` pair follows one rule. A transfer happens on a rising
+edge of ``clk`` at which both are high. ``valid`` never waits for ``ready``,
+and the payload is held while ``valid`` is high and ``ready`` is low. Every
+``ready`` the block drives comes from a register.
+
+Ports
+-----
+
+============================ ===== ====== ===== ====================================================
+Port                         Dir   Width  Edge  Meaning
+============================ ===== ====== ===== ====================================================
+``prs_valid``                in    1      west  parser beat valid
+``prs_ready``                out   1      west  parser beat ready
+``prs_beat``                 in    2      west  0 first container beat, 1 second, 2 head beat
+``prs_data``                 in    512    west  beat payload
+``prs_enable``               in    16     west  container write enables, beats 0 and 1
+``prs_profile``              in    4      west  packet profile, sampled on beat 0
+``prs_head_bytes``           in    7      west  head byte count, sampled on beat 2
+``key_req_valid``            in    1      north key request
+``key_req_ready``            out   1      north key request ready
+``key_valid``                out   1      north one-cycle key strobe
+``key_slot``                 out   6      north slot of the keyed packet
+``key_data``                 out   512    north 16 key slots of 32 bits
+``wb_valid``                 in    1      north write-back valid
+``wb_ready``                 out   1      north write-back ready
+``wb_slot``                  in    6      north slot, as given by ``key_slot``
+``wb_enable``                in    8      north entry e carries a container
+``wb_index``                 in    40     north container number of entry e, bits 5e+4:5e
+``wb_data``                  in    256    north container data of entry e, bits 32e+31:32e
+``dp_valid``                 out   1      east  deparse beat valid
+``dp_ready``                 in    1      east  deparse beat ready
+``dp_data``                  out   512    east  64 bytes, byte i in bits 8i+7:8i
+``dp_first``                 out   1      east  first beat of a packet
+``dp_last``                  out   1      east  last beat of a packet
+``dp_bytes``                 out   7      east  valid bytes in the beat, 0 to 64
+``apb_psel``                 in    1      south APB select
+``apb_penable``              in    1      south APB enable
+``apb_pwrite``               in    1      south APB write
+``apb_paddr``                in    12     south APB byte address
+``apb_pwdata``               in    32     south APB write data
+``apb_prdata``               out   32     south APB read data
+``apb_pready``               out   1      south APB ready
+``apb_pslverr``              out   1      south APB error
+``scan_en``                  in    1      south scan shift enable
+``scan_in``                  in    16     south scan chain inputs
+``scan_out``                 out   16     south scan chain outputs
+``clk``, ``rst_n``           in    1, 1   south core clock and reset
+``pclk``, ``presetn``        in    1, 1   south APB clock and reset
+============================ ===== ====== ===== ====================================================
+
+The scan chains are stitched in the layout. In the RTL ``scan_out`` is driven
+low and ``scan_in`` is unread. ``scan_en`` enables every clock gate through its
+test enable and must be 0 in functional operation.
+
+Data formats
+------------
+
+Container c is 32 bits. Its byte k is bits 8k+7:8k.
+
+Parser beats. Lane i of ``prs_data`` is bits 32i+31:32i. On beat b (0 or 1)
+lane i carries container b * N/2 + i, written when ``prs_enable[i]`` is high and
+written as zero when it is low. Lanes N/2 to 15 and their enables are ignored
+(they must be low). On beat 2, byte i of ``prs_data`` is head byte i, and
+``prs_head_bytes`` gives the number of head bytes, 0 to 64. A value above 64 is
+taken as 64 and counted as an error.
+
+Key. Key slot k is bits 32k+31:32k of ``key_data``. It carries the container
+that select k of the packet's profile names, or zero when the select is N or
+more.
+
+Write-back. Entry e with ``wb_enable[e]`` high writes ``wb_data`` bits
+32e+31:32e into container ``wb_index`` bits 5e+4:5e of the slot ``wb_slot``.
+An entry whose index is N or more is ignored. When two enabled entries name one
+container, the higher entry wins. Containers that no entry names keep their
+values.
+
+Deparse. The output of one packet is the containers whose bit is set in the
+profile mask, in ascending container order, 4 bytes each with byte 0 first,
+followed by the packet's head bytes. It is 0 to 192 bytes long and leaves in
+ceil(bytes / 64) beats, or in one beat when it is 0 bytes. Every packet starts
+on a new beat. Every beat but the last carries 64 bytes. ``dp_data`` bytes at
+and above ``dp_bytes`` are zero. ``dp_bytes`` is 0 only on the single beat of
+an empty packet, which has both ``dp_first`` and ``dp_last`` set. The outputs
+are held while ``dp_valid`` is high and ``dp_ready`` is low. While
+``dp_valid`` is low, ``dp_data``, ``dp_first``, ``dp_last`` and ``dp_bytes``
+hold the last beat, and are zero before the first beat after a reset.
+
+Packet life
+-----------
+
+A packet arrives as beats 0, 1 and 2 in that order, with any number of idle
+cycles between them. Beat 0 takes a free slot (64 slots), and the profile is
+sampled. After beat 2 the packet waits for its key.
+
+``key_req_valid`` asks for the key of the oldest packet that waits for one, in
+the order in which their beats 2 were taken. A request is accepted only while
+at least one packet waits, because ``key_req_ready`` is low otherwise.
+``key_req_ready`` is never high in two consecutive cycles. An accepted request
+at edge t gives ``key_valid`` high for the one cycle after edge t + 5, that is
+a latency of 5 cycles, with ``key_slot`` and ``key_data``. The key uses the
+profile's selects as they are when the request is accepted. ``key_slot`` and
+``key_data`` hold the last key while ``key_valid`` is low, and are zero before
+the first key after a reset.
+
+After its key the packet waits for exactly one write-back beat, whose
+``wb_slot`` names it. ``wb_enable`` may be zero. A write-back to a slot that is
+not waiting for one is accepted, dropped and counted as an error.
+
+After its write-back the packet waits for the deparser. Packets are deparsed in
+the order in which their write-back beats were accepted, which may differ from
+key order. The deparser uses the profile mask as it is when the packet's
+deparse starts, after all write-back writes of that packet have landed. The
+slot is free again once the deparser has read it. ``prs_ready`` is low while
+no slot is free and a beat 0 could not be taken.
+
+Sustained rate: with key requests and write-backs answered promptly, the block
+deparses one packet every four cycles.
+
+Errors
+------
+
+======================================= ============================================================== ============
+Event                                   Outcome                                                        Counter
+======================================= ============================================================== ============
+beat 0 while a packet is in progress    packet in progress abandoned, its slot reused by the new one   ``ERR_START``
+beat 1 or 2 out of order                beat dropped, packet in progress abandoned, its slot freed     ``ERR_ORDER``
+``prs_head_bytes`` above 64             taken as 64                                                    ``ERR_HEAD``
+write-back to a slot not waiting        beat accepted and dropped                                      ``ERR_WB``
+two write-back entries, one container   the higher entry wins                                          none
+``wb_index`` of N or more               entry ignored                                                  none
+key select of N or more                 key slot reads zero                                            none
+======================================= ============================================================== ============
+
+A beat 1 or 2 with no packet in progress is out of order. A packet is in
+progress from its beat 0 to its beat 2.
+
+Registers
+---------
+
+APB addresses are byte addresses of 32-bit words. An access to an address not
+in this table is answered with ``apb_pslverr`` high, reads zero and has no
+effect. Reserved bits read zero and ignore writes.
+
+=============== ========= ====== ==============================================================
+Address         Name      Access Fields
+=============== ========= ====== ==============================================================
+0x000 + 0x20p   MASK p    RW     bit c: keep container c of profile p; reset all ones
+0x004 + 0x20p   SEL0 p    RW     bits 8j+4:8j: select of key slot j (j = 0 to 3); reset j
+0x008 + 0x20p   SEL1 p    RW     bits 8j+4:8j: select of key slot 4 + j; reset 4 + j
+0x00C + 0x20p   SEL2 p    RW     bits 8j+4:8j: select of key slot 8 + j; reset 8 + j
+0x010 + 0x20p   SEL3 p    RW     bits 8j+4:8j: select of key slot 12 + j; reset 12 + j
+0x200           ERR_START RW     bits 15:0: saturating count; any write clears
+0x204           ERR_ORDER RW     bits 15:0: saturating count; any write clears
+0x208           ERR_HEAD  RW     bits 15:0: saturating count; any write clears
+0x20C           ERR_WB    RW     bits 15:0: saturating count; any write clears
+=============== ========= ====== ==============================================================
+
+p is the profile, 0 to 15. Mask bits N to 31 read zero and ignore writes. A
+counter increments by one for each event and stops at 0xFFFF. A write that
+clears a counter in the cycle of an event leaves it at zero.
+
+APB transfers. The slave follows the APB protocol with wait states. In the
+access phase it passes the request to the ``clk`` domain by a four-phase
+request and acknowledge handshake, holding the address and data, and asserts
+``apb_pready`` for one cycle when the acknowledge returns, with ``apb_prdata``
+and ``apb_pslverr``. A table register changes at one ``clk`` edge. A transfer
+is answered with ``apb_pslverr`` high and no effect while the ``clk`` domain is
+in reset, and also when its request was already pending as the ``clk`` domain
+left reset. A new request is raised only after the previous acknowledge has
+been seen low, so every transfer completes on its own acknowledge.
+
+Where requests meet
+-------------------
+
+=================================================== ==================================================================
+Case                                                Outcome
+=================================================== ==================================================================
+parser and write-back writes to one bank            the parser goes first; the write-back's write waits a cycle
+key and deparser reads of one bank                  the key unit goes first; the deparser waits
+write-back and the deparser's read of one slot      the read starts only after the last write of that write-back
+slot release and reuse                              a freed slot can be taken by a beat 0 in the next cycle
+APB write and a packet's table read                 the packet sees the table either before or after the write; the
+                                                    order is free, and a profile changed in several writes can be seen
+                                                    half updated by a packet in flight
+two write-back entries naming one container         the higher entry wins
+=================================================== ==================================================================
