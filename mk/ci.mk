@@ -1,0 +1,58 @@
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+CI_OUT := build/signoff_ci
+CI_CHECKS := lock,design,bench
+PLACED_DEF = $(BUILD)/gpl/gpl.def
+FLOORPLAN_DEF = $(BUILD)/floorplan/floorplan.def
+
+include tools/equivalence.mk
+
+CI_STEPS := ci-function ci-gpl ci-placed ci-equivalence ci-early ci-floorplan check-floorplan-bad
+
+.PHONY: ci $(CI_STEPS)
+
+# every step runs, so that one failure does not hide another
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
+	  else result=FAILED; failed=$$((failed + 1)); fi; \
+	  echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# design.json, the lock and the testbench
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(CI_OUT)/function -j $(THREADS)
+
+# the flow through global placement
+ci-gpl: gpl
+
+# unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies
+ci-placed:
+	@test -f $(PLACED_DEF) || { echo "ci-placed: no $(PLACED_DEF)"; exit 1; }
+	status=0; KIT=$(KIT_DIR)/kit.tcl DEF=$(PLACED_DEF) SDC_FUNC=constraints/$(TOP)_func.sdc SDC_SHIFT=constraints/$(TOP)_shift.sdc \
+	  openroad -no_splash -no_init -exit scripts/check_placed.tcl > $(BUILD)/gpl/check_placed.log 2>&1 || status=$$?; \
+	  grep -E '^(PASS|FAIL)|passed,' $(BUILD)/gpl/check_placed.log; exit $$status
+
+ci-equivalence: equivalence-gpl
+
+ci-early:
+	@test -f $(PLACED_DEF) || { echo "ci-early: no $(PLACED_DEF)"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_OUT)/early -j $(THREADS)
+
+ci-floorplan: $(KIT_DIR)/kit.tcl
+	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \
+	  --settings flow/settings/floorplan.tcl $(KIT_DIR)/kit.tcl
+
+# the floorplan check must fail on a macro turned by 90 degrees and a pin on the wrong edge
+check-floorplan-bad: $(KIT_DIR)/kit.tcl
+	@mkdir -p $(BUILD)
+	@status=0; python3 scripts/check_floorplan.py --floorplan tests/cases/floorplan_rotated.def \
+	  --placed tests/cases/floorplan_rotated.def --settings flow/settings/floorplan.tcl $(KIT_DIR)/kit.tcl \
+	  > $(BUILD)/floorplan_rotated.log || status=$$?; \
+	  grep -E '^FAIL (macros:orientation|pins:edges)|passed,' $(BUILD)/floorplan_rotated.log; \
+	  test $$status -ne 0 && grep -q '^FAIL macros:orientation' $(BUILD)/floorplan_rotated.log \
+	    && grep -q '^FAIL pins:edges' $(BUILD)/floorplan_rotated.log \
+	    && echo "check-floorplan-bad: the check fails on tests/cases/floorplan_rotated.def as it must"

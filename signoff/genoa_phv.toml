@@ -1,0 +1,47 @@
+include = "signoff/genoa_phv.limits.toml"
+design = "design.json"
+
+# the flow's outputs
+[files]
+synth = "build/genoa_phv/synth/synth.v"
+def = "build/genoa_phv/final/final.def"
+gds = "build/genoa_phv/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/genoa_phv_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/genoa_phv_shift.sdc"]
+
+# typical views only, with the project's own models
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched after the first global placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset enters only the two-flop synchronizer of its own domain and then acts synchronously"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in shift the synchronizer flops are links of their chains and take scan data, so the reset reaches no flop"
+
+[power]
+mode = "func"
