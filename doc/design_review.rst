@@ -22,8 +22,8 @@ Model cases are the JSON files in ``tests/cases/``.
        Two key requests at adjacent edges claim the read ports in one
        cycle.
      - high
-     - Each registered ``ready`` is set one transfer ahead. The write-
-       back port has a two-entry input buffer, and ``key_req_ready`` is
+     - Each registered ``ready`` is set one transfer ahead. The write-back
+       port has a two-entry input buffer, and ``key_req_ready`` is
        never high in two adjacent cycles.
      - Bench run: back-to-back transfers with ``valid`` held high on the
        key and write-back ports.
