@@ -14,9 +14,9 @@ Clocks, resets and modes
 Signal      Domain                  Meaning
 =========== ======================= ==============================================
 ``clk``     core, 943 ps            every port except APB and scan
-``rst_n``   ``clk``                 core reset, active low, asynchronous assertion
+``rst_n``   ``clk``                 core reset, active low, asynchronous input
 ``pclk``    APB, 10 ns              asynchronous to ``clk``
-``presetn`` ``pclk``                APB reset, active low, asynchronous assertion
+``presetn`` ``pclk``                APB reset, active low, asynchronous input
 ``scan_en`` both                    scan shift enable, 0 in functional mode
 =========== ======================= ==============================================
 
@@ -177,7 +177,9 @@ key select of N or more                 key slot reads zero                     
 ======================================= ============================================================== ============
 
 A beat 1 or 2 with no packet in progress is out of order. A packet is in
-progress from its beat 0 to its beat 2.
+progress from its beat 0 to its beat 2. A beat numbered 3 is always out of
+order. A beat dropped as out of order writes nothing, its
+``prs_head_bytes`` is not checked, and it counts in ``ERR_ORDER`` alone.
 
 Registers
 ---------
