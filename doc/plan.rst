@@ -541,10 +541,10 @@ The bench also builds at N = 24 and 28 with every container enabled, keyed and
 deparsed. Those builds run outside sign-off, whose bench cannot override
 parameters.
 
-Short scripts of the project cover what the sign-off command does not
-measure: a scan shift simulation through each chain, a four-state simulation in which no
+Short scripts of the project cover what the sign-off command does not measure:
+a scan shift simulation through each chain, a four-state simulation in which no
 control output is unknown after reset, the clock insertion delay, the
 utilization, outline, pin sides, macro orientation, channels and SLVT share,
 and the two correlation results of the flow. A figure that rests on the
-typical-only SRAM views (the SRAM paths, the key path margin, the macro
-power and the IR drop) is marked as an estimate.
+typical-only SRAM views (the SRAM paths, the key path margin, the macro power
+and the IR drop) is marked as an estimate.
