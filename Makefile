@@ -1,0 +1,110 @@
+TOP := genoa_phv
+BUILD ?= build/$(TOP)
+THREADS ?= 8
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_DIR := $(BUILD)/kit
+STAMP := $(BUILD)/stamp
+
+RTL := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f.startswith("rtl/")))' 2>/dev/null)
+ifeq ($(strip $(RTL)),)
+RTL := $(sort $(wildcard rtl/*.sv))
+endif
+
+# the clock-only file stands in until the functional constraints exist
+SDC_FUNC := $(firstword $(wildcard constraints/$(TOP)_func.sdc) $(BUILD)/synth/clock_only.sdc)
+SDC_SHIFT := $(wildcard constraints/$(TOP)_shift.sdc)
+
+export TOP BUILD THREADS KIT_DIR SDC_FUNC SDC_SHIFT
+export HOOK_DIR := tools/hooks
+
+include tools/tools.mk
+
+stamp = $(patsubst %,$(STAMP)/%.md5,$(1))
+timed = start=$$(date +%s); $(1); echo "$(2) $$(( $$(date +%s) - start )) s" | tee $(BUILD)/$(2)/runtime.txt
+
+.PHONY: all kit synth floorplan gpl place pictures eqcheck clean
+all: place
+
+# content stamps: a stage reruns only when the bytes of an input change
+$(STAMP)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE: ;
+
+# kit set-up
+kit: $(KIT_DIR)/kit.tcl
+
+$(KIT_DIR)/kit.tcl: $(call stamp,scripts/kit_setup.py)
+	@mkdir -p $(KIT_DIR)
+	python3 scripts/kit_setup.py --platform $(PLATFORM_DIR) --out $(KIT_DIR)
+
+$(KIT_DIR)/layer_rc.tcl $(KIT_DIR)/kit.mk: $(KIT_DIR)/kit.tcl ;
+
+KIT_INPUTS := $(call stamp,$(KIT_DIR)/kit.tcl $(KIT_DIR)/layer_rc.tcl)
+
+# synthesis
+synth: $(BUILD)/synth/$(TOP).v
+
+$(BUILD)/synth/clock_only.sdc:
+	@mkdir -p $(@D)
+	printf '%s\n' 'create_clock -name clk -period 943 [get_ports clk]' \
+	  'create_clock -name pclk -period 10000 [get_ports pclk]' \
+	  'set_clock_groups -asynchronous -group clk -group pclk' > $@
+
+$(BUILD)/synth/$(TOP).v: $(call stamp,$(RTL) $(SDC_FUNC) $(SYNTH_SCRIPT)) $(KIT_INPUTS)
+	@mkdir -p $(@D)
+	$(call timed,$(SYNTH_RUN) $(RTL) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; },synth)
+	@grep -E '^(cells|area|slvt|worst)' $(@D)/summary.txt || true
+
+# floorplan, macros, pins, taps, grid and scan swap
+floorplan: $(BUILD)/floorplan/floorplan.odb
+
+FLOORPLAN_SCRIPTS := flow/common.tcl flow/settings/floorplan.tcl flow/floorplan.tcl flow/macros.tcl \
+  flow/pins.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl
+
+$(BUILD)/floorplan/floorplan.odb: $(call stamp,$(BUILD)/synth/$(TOP).v $(SDC_FUNC) $(FLOORPLAN_SCRIPTS)) $(KIT_INPUTS)
+	@mkdir -p $(@D)
+	$(call timed,NETLIST=$(BUILD)/synth/$(TOP).v $(PNR_RUN) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -30 $(@D)/floorplan.log; exit 1; },floorplan)
+	@grep -E '^(floorplan|macros|scan_swap):' $(@D)/floorplan.log
+
+$(BUILD)/floorplan/floorplan.def: $(BUILD)/floorplan/floorplan.odb ;
+
+# global placement with the scan chains stitched
+gpl: $(BUILD)/gpl/gpl.odb
+
+GPL_SCRIPTS := flow/common.tcl flow/settings/place.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/pins.tcl
+
+$(BUILD)/gpl/gpl.odb: $(call stamp,$(BUILD)/floorplan/floorplan.odb $(SDC_FUNC) $(GPL_SCRIPTS)) $(KIT_INPUTS)
+	@mkdir -p $(@D)
+	$(call timed,$(PNR_RUN) flow/global_place.tcl > $(@D)/gpl.log 2>&1 || { tail -30 $(@D)/gpl.log; exit 1; },gpl)
+	@grep -E '^(gpl|scan_stitch):' $(@D)/gpl.log
+
+$(BUILD)/gpl/gpl.def $(BUILD)/gpl/$(TOP).v: $(BUILD)/gpl/gpl.odb ;
+
+# repair and detailed placement
+place: $(BUILD)/place/place.odb
+
+PLACE_SCRIPTS := flow/common.tcl flow/settings/place.tcl flow/place.tcl
+
+$(BUILD)/place/place.odb: $(call stamp,$(BUILD)/gpl/gpl.odb $(SDC_FUNC) $(PLACE_SCRIPTS)) $(KIT_INPUTS)
+	@mkdir -p $(@D)
+	$(call timed,$(PNR_RUN) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -30 $(@D)/place.log; exit 1; },place)
+	@grep -E '^place:' $(@D)/place.log
+
+$(BUILD)/place/place.def: $(BUILD)/place/place.odb ;
+
+# layout pictures
+pictures: $(BUILD)/floorplan/floorplan.png $(BUILD)/gpl/gpl.png $(BUILD)/place/place.png
+
+$(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl $(KIT_INPUTS)
+	DEF=$< PICTURE=$@ $(PICTURE_RUN) flow/picture.tcl > $(@:.png=.picture.log) 2>&1 && test -s $@ || { tail -20 $(@:.png=.picture.log); exit 1; }
+
+clean:
+	rm -rf $(BUILD)
