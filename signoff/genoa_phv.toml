@@ -30,6 +30,29 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched after the first global placement"
 
+# apb handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.u_apb_slave.request"]
+to = ["u_config.u_request_sync.stage1"]
+reason = "apb request into clk, held until its acknowledge is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.acknowledge"]
+to = ["u_config.u_apb_slave.u_acknowledge_sync.stage1"]
+reason = "acknowledge into pclk, which follows the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.u_apb_slave.request_write", "u_config.u_apb_slave.request_address", "u_config.u_apb_slave.request_wdata"]
+reason = "held from before the request rises until after its acknowledge, and read on the clk side only in the cycle in which the synchronized request starts a transfer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.acknowledge_error", "u_config.acknowledge_rdata"]
+reason = "loaded in the cycle in which a transfer starts, before the acknowledge rises, and read on the pclk side only as the synchronized acknowledge completes it"
+
 # resets
 [[crossing]]
 scheme = "reset"
