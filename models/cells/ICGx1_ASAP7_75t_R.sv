@@ -1,0 +1,17 @@
+// the kit's model of this cell is built on a UDP, so simulations outside sign-off use this one
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+endmodule

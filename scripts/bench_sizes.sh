@@ -1,0 +1,32 @@
+#!/usr/bin/env bash
+# The bench cannot override parameters, so each size runs on a copy of the RTL whose default
+# NUM_CONTAINERS is changed, with the same size given to the bench as +containers.
+# usage: scripts/bench_sizes.sh [SIZE...]   (default 24 28)
+set -euo pipefail
+
+sizes=("$@")
+if [ ${#sizes[@]} -eq 0 ]; then
+  sizes=(24 28)
+fi
+
+pattern='(parameter[[:space:]]+int[[:space:]]+NUM_CONTAINERS[[:space:]]*=[[:space:]]*)[0-9]+'
+if [ "$(grep -Ec "$pattern" rtl/genoa_phv.sv)" != 1 ]; then
+  echo "bench_sizes: no single NUM_CONTAINERS default in rtl/genoa_phv.sv" >&2
+  exit 1
+fi
+
+status=0
+for size in "${sizes[@]}"; do
+  dir=build/bench_sizes/n$size
+  rm -rf "$dir/rtl"
+  mkdir -p "$dir/rtl"
+  cp rtl/*.sv "$dir/rtl/"
+  sed -E -i "s/$pattern/\\1$size/" "$dir/rtl/genoa_phv.sv"
+  if ! grep -Eq "NUM_CONTAINERS[[:space:]]*=[[:space:]]*$size\\b" "$dir/rtl/genoa_phv.sv"; then
+    echo "bench_sizes: the copy in $dir does not build at $size containers" >&2
+    exit 1
+  fi
+  echo "$size containers"
+  scripts/bench.sh -n "$size" -r "$dir/rtl" -o "$dir" || status=1
+done
+exit $status
