@@ -46,7 +46,7 @@ set area 0.0
 array set by_vt {RVT 0 LVT 0 SLVT 0}
 set channel [open $out/cells.txt]
 while {[gets $channel line] >= 0} {
-  if {[regexp {^\s*(\S+_ASAP7_75t_(R|L|SL))\s+(\d+)\s+([\d.]+)} $line -> cell tag number cell_area]} {
+  if {[regexp {^\s*(\d+)\s+([\d.]+)\s+\S+_ASAP7_75t_(R|L|SL)$} $line -> number cell_area tag]} {
     incr count $number
     set area [expr {$area + $cell_area}]
     switch $tag {
@@ -61,5 +61,5 @@ set summary [open $out/summary.txt w]
 puts $summary [format "cells %d" $count]
 puts $summary [format "area %.1f um2 (standard cells)" $area]
 puts $summary [format "slvt %.1f%% (rvt %d, lvt %d, slvt %d)" [expr {$count ? 100.0 * $by_vt(SLVT) / $count : 0}] $by_vt(RVT) $by_vt(LVT) $by_vt(SLVT)]
-puts $summary [format "worst %.1f ps" [worst_slack -max]]
+puts $summary [format "registers %d" [llength [all_registers]]]
 close $summary
