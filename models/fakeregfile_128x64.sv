@@ -12,6 +12,8 @@ module fakeregfile_128x64 (
 
   logic [63:0] memory [128];
 
+  // a read of the address being written is undefined
+
   always_ff @(posedge wclk) begin
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
@@ -20,7 +22,7 @@ module fakeregfile_128x64 (
 
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= memory[raddr_in];
+      rdata_out <= (wen_in && waddr_in == raddr_in) ? 'x : memory[raddr_in];
     end
   end
 
