@@ -25,6 +25,7 @@ export HOOK_DIR := tools/hooks
 
 include tools/tools.mk
 
+comma := ,
 stamp = $(patsubst %,$(STAMP)/%.md5,$(1))
 timed = start=$$(date +%s); $(1); echo "$(2) $$(( $$(date +%s) - start )) s" | tee $(BUILD)/$(2)/runtime.txt
 
@@ -105,6 +106,8 @@ pictures: $(BUILD)/floorplan/floorplan.png $(BUILD)/gpl/gpl.png $(BUILD)/place/p
 
 $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl $(KIT_INPUTS)
 	DEF=$< PICTURE=$@ $(PICTURE_RUN) flow/picture.tcl > $(@:.png=.picture.log) 2>&1 && test -s $@ || { tail -20 $(@:.png=.picture.log); exit 1; }
+
+eqcheck: $(BUILD)/eqcheck/pass
 
 clean:
 	rm -rf $(BUILD)
