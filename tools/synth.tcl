@@ -38,7 +38,7 @@ report_cell_usage > $out/cells.txt
 report_estimate -path_count 4 > $out/estimate.txt
 report_checks -path_count 20 > $out/paths.txt
 report_memories > $out/memories.txt
-write_netlist $out/$top.v
+write_netlist $out/synth.v
 
 # summary: placed-cell estimate, area and threshold mix
 set count 0

@@ -14,7 +14,7 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 EQ_DIR = $(BUILD)/eqcheck
 EQ_LIBS = $(KIT_LIBS_SS) $(KIT_MACRO_LIBS)
 
-$(EQ_DIR)/pass: $(call stamp,$(BUILD)/gpl/$(TOP).v $(RTL) $(BUILD)/synth/$(TOP).v)
+$(EQ_DIR)/pass: $(call stamp,$(BUILD)/gpl/$(TOP).v $(RTL) $(BUILD)/synth/synth.v)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top $(TOP) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out \
 	  -o $(EQ_DIR)/in/ref.v $(RTL) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
