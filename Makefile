@@ -51,7 +51,7 @@ $(KIT_DIR)/layer_rc.tcl $(KIT_DIR)/kit.mk: $(KIT_DIR)/kit.tcl ;
 KIT_INPUTS := $(call stamp,$(KIT_DIR)/kit.tcl $(KIT_DIR)/layer_rc.tcl)
 
 # synthesis
-synth: $(BUILD)/synth/$(TOP).v
+synth: $(BUILD)/synth/synth.v
 
 $(BUILD)/synth/clock_only.sdc:
 	@mkdir -p $(@D)
@@ -59,7 +59,7 @@ $(BUILD)/synth/clock_only.sdc:
 	  'create_clock -name pclk -period 10000 [get_ports pclk]' \
 	  'set_clock_groups -asynchronous -group clk -group pclk' > $@
 
-$(BUILD)/synth/$(TOP).v: $(call stamp,$(RTL) $(SDC_FUNC) $(SYNTH_SCRIPT)) $(KIT_INPUTS)
+$(BUILD)/synth/synth.v: $(call stamp,$(RTL) $(SDC_FUNC) $(SYNTH_SCRIPT)) $(KIT_INPUTS)
 	@mkdir -p $(@D)
 	$(call timed,$(SYNTH_RUN) $(RTL) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; },synth)
 	@grep -E '^(cells|area|slvt|worst)' $(@D)/summary.txt || true
@@ -70,9 +70,9 @@ floorplan: $(BUILD)/floorplan/floorplan.odb
 FLOORPLAN_SCRIPTS := flow/common.tcl flow/settings/floorplan.tcl flow/floorplan.tcl flow/macros.tcl \
   flow/pins.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl
 
-$(BUILD)/floorplan/floorplan.odb: $(call stamp,$(BUILD)/synth/$(TOP).v $(SDC_FUNC) $(FLOORPLAN_SCRIPTS)) $(KIT_INPUTS)
+$(BUILD)/floorplan/floorplan.odb: $(call stamp,$(BUILD)/synth/synth.v $(SDC_FUNC) $(FLOORPLAN_SCRIPTS)) $(KIT_INPUTS)
 	@mkdir -p $(@D)
-	$(call timed,NETLIST=$(BUILD)/synth/$(TOP).v $(PNR_RUN) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -30 $(@D)/floorplan.log; exit 1; },floorplan)
+	$(call timed,NETLIST=$(BUILD)/synth/synth.v $(PNR_RUN) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -30 $(@D)/floorplan.log; exit 1; },floorplan)
 	@grep -E '^(floorplan|macros|scan_swap):' $(@D)/floorplan.log
 
 $(BUILD)/floorplan/floorplan.def: $(BUILD)/floorplan/floorplan.odb ;
