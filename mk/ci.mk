@@ -8,7 +8,7 @@ include tools/equivalence.mk
 
 CI_STEPS := ci-function ci-gpl ci-placed ci-equivalence ci-early ci-floorplan check-floorplan-bad
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci $(CI_STEPS) check-placed-bad
 
 # every step runs, so that one failure does not hide another
 ci:
@@ -56,3 +56,13 @@ check-floorplan-bad: $(KIT_DIR)/kit.tcl
 	  test $$status -ne 0 && grep -q '^FAIL macros:orientation' $(BUILD)/floorplan_rotated.log \
 	    && grep -q '^FAIL pins:edges' $(BUILD)/floorplan_rotated.log \
 	    && echo "check-floorplan-bad: the check fails on tests/cases/floorplan_rotated.def as it must"
+
+# the placed-design check must fail on a constraint that matches nothing
+check-placed-bad:
+	@test -f $(PLACED_DEF) || { echo "check-placed-bad: no $(PLACED_DEF)"; exit 1; }
+	@status=0; KIT=$(KIT_DIR)/kit.tcl DEF=$(PLACED_DEF) SDC_FUNC=constraints/$(TOP)_func.sdc \
+	  SDC_SHIFT=tests/cases/placed_unmatched.sdc openroad -no_splash -no_init -exit scripts/check_placed.tcl \
+	  > $(BUILD)/placed_unmatched.log 2>&1 || status=$$?; \
+	  grep -E '^FAIL|passed,' $(BUILD)/placed_unmatched.log; \
+	  test $$status -ne 0 && grep -q '^FAIL sdc:shift:matches' $(BUILD)/placed_unmatched.log \
+	    && echo "check-placed-bad: the check fails on tests/cases/placed_unmatched.sdc as it must"

@@ -119,7 +119,7 @@ def def_statements(path):
                 words.append(word)
                 if len(words) == 1 and word in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES"):
                     section = word
-                if len(words) == 2 and words[0] == "END" and word == section:
+                if len(words) == 2 and words[0] == "END":
                     section = None
                     words = []
 
@@ -146,8 +146,11 @@ def read_def(path):
                 for index in range(count_y):
                     design["rows"].append((words[2], x, y + index * step_y, count_x, step_x))
         elif section == "COMPONENTS" and head == "-":
-            component = {"master": words[2], "placed": False, "location": None, "orientation": None}
+            component = {"master": words[2], "placed": False, "location": None, "orientation": None, "halo": None}
             for index, word in enumerate(words):
+                if word == "HALO":
+                    numbers = [w for w in words[index + 1:index + 6] if re.fullmatch(r"-?\d+", w)]
+                    component["halo"] = tuple(float(n) for n in numbers[:4])
                 if word in ("PLACED", "FIXED", "COVER"):
                     component["placed"] = True
                     component["location"] = (float(words[index + 2]), float(words[index + 3]))
@@ -305,20 +308,38 @@ def check_macros(results, design, masters):
     die = [v / units for v in design["die"]]
     _, core = utilization(design, masters)
 
+    # a keep-out is a halo on the macro or placement blockages over the ring around it
+    bare = []
+    for name, box in boxes.items():
+        halo = macros[name]["halo"]
+        if halo and len(halo) == 4 and min(halo) / units >= HALO_UM - 1e-6:
+            continue
+        ring = grow(box, HALO_UM)
+        sides = [(ring[0], ring[1], box[0], ring[3]), (box[2], ring[1], ring[2], ring[3]),
+                 (ring[0], ring[1], ring[2], box[1]), (ring[0], box[3], ring[2], ring[3])]
+        blockages = [tuple(v / units for v in b) for b in design["blockages"]]
+        covered = all(any(b[0] <= side[0] + 1e-3 and b[1] <= side[1] + 1e-3 and b[2] >= side[2] - 1e-3
+                          and b[3] >= side[3] - 1e-3 for b in blockages) for side in sides)
+        if not covered:
+            bare.append(name)
+    results.check(not bare, "macros:keepout",
+                  f"every macro has a keep-out of {HALO_UM} um" if not bare
+                  else f"{len(bare)} macros with no halo or blockage of {HALO_UM} um, first {bare[0]}")
+
+    # global placement is not legal yet, so a cell counts by its centre
     intruders = []
     for name, component in design["components"].items():
         if name in boxes or not component["placed"]:
             continue
-        master = masters.get(component["master"])
-        if master is None:
-            continue
         box = box_of(component, masters, units)
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
         for macro, macro_box in boxes.items():
-            if overlaps(box, grow(macro_box, HALO_UM - 1e-6)):
+            ring = grow(macro_box, HALO_UM)
+            if ring[0] < centre[0] < ring[2] and ring[1] < centre[1] < ring[3]:
                 intruders.append(f"{name} in the halo of {macro}")
                 break
     results.check(not intruders, "macros:halo",
-                  f"no cell within {HALO_UM} um of a macro" if not intruders
+                  f"no cell centre within {HALO_UM} um of a macro" if not intruders
                   else f"{len(intruders)} cells, first {intruders[0]}")
 
     # channels beside macros, between halos, along x
@@ -448,7 +469,8 @@ def check_scan(results, design, masters):
             seen.add(current)
             for instance, pin in loads.get(current, []):
                 if instance == "PIN":
-                    found.append(("PIN", pin))
+                    if pin.startswith("scan_out"):
+                        found.append(("PIN", pin))
                 elif pin == "SI":
                     found.append((instance, pin))
                 elif is_buffer(instance):

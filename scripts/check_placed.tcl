@@ -53,14 +53,30 @@ foreach mode {func shift} {
   # the shift mode holds every clock gate open, which stops clocks in the timer, so only func is held to this
   if {$mode eq "func"} {
     with_output_to_variable report { check_setup -verbose -unconstrained_endpoints -no_clock }
-    set count 0
-    regexp {There are (\d+) unconstrained endpoints} $report -> count
+    # an endpoint that only a set_max_delay times, such as a reset synchronizer's first stage, counts as constrained
+    set open {}
+    set bounded 0
+    set listing 0
+    foreach line [split $report "\n"] {
+      if {[string match "*unconstrained endpoints*" $line]} {
+        set listing 1
+      } elseif {$listing && [regexp {^\s+(\S+)$} $line -> name]} {
+        set pins [plain_get_pins -quiet $name]
+        if {[llength $pins] && [llength [find_timing_paths -to $pins -path_delay max]]} {
+          incr bounded
+        } else {
+          lappend open $name
+        }
+      } else {
+        set listing 0
+      }
+    }
     set unclocked 0
     regexp {There are (\d+) unclocked register} $report -> unclocked
-    result [expr {$count == 0 && $unclocked == 0}] "sdc:func:constrained" \
-      "$count unconstrained endpoints, $unclocked unclocked registers"
-    if {$count} {
-      puts [join [lrange [split $report "\n"] 0 20] "\n"]
+    result [expr {![llength $open] && $unclocked == 0}] "sdc:func:constrained" \
+      "[llength $open] unconstrained endpoints, $bounded bounded by set_max_delay alone, $unclocked unclocked registers"
+    foreach name [lrange $open 0 19] {
+      puts "  unconstrained: $name"
     }
   }
 }
