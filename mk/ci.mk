@@ -4,8 +4,6 @@ CI_CHECKS := lock,design,bench
 PLACED_DEF = $(BUILD)/gpl/gpl.def
 FLOORPLAN_DEF = $(BUILD)/floorplan/floorplan.def
 
-include tools/equivalence.mk
-
 CI_STEPS := ci-function ci-gpl ci-placed ci-equivalence ci-early ci-floorplan check-floorplan-bad
 
 .PHONY: ci $(CI_STEPS) check-placed-bad
@@ -36,7 +34,7 @@ ci-placed:
 	  openroad -no_splash -no_init -exit scripts/check_placed.tcl > $(BUILD)/gpl/check_placed.log 2>&1 || status=$$?; \
 	  grep -E '^(PASS|FAIL)|passed,' $(BUILD)/gpl/check_placed.log; exit $$status
 
-ci-equivalence: equivalence-gpl
+ci-equivalence: eqcheck
 
 ci-early:
 	@test -f $(PLACED_DEF) || { echo "ci-early: no $(PLACED_DEF)"; exit 1; }
