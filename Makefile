@@ -109,5 +109,8 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl $(KIT_INPUTS)
 
 eqcheck: $(BUILD)/eqcheck/pass
 
+# targets kept beside the flow (checks, benches)
+-include $(wildcard mk/*.mk)
+
 clean:
 	rm -rf $(BUILD)
