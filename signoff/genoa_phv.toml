@@ -53,18 +53,12 @@ scheme = "qualified"
 from = ["u_config.acknowledge_error", "u_config.acknowledge_rdata"]
 reason = "loaded in the cycle in which a transfer starts, before the acknowledge rises, and read on the pclk side only as the synchronized acknowledge completes it"
 
-# resets
+# resets; sign-off searches shift mode for no crossing, since it only shifts the chains
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "each reset enters only the two-flop synchronizer of its own domain and then acts synchronously"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops are links of their chains and take scan data, so the reset reaches no flop"
 
 [power]
 mode = "func"
