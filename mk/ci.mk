@@ -4,8 +4,6 @@ CI_CHECKS := lock,design,bench
 PLACED_DEF = $(BUILD)/gpl/gpl.def
 FLOORPLAN_DEF = $(BUILD)/floorplan/floorplan.def
 
-# .ci/run reads this file beside the Makefile until the Makefile includes it
-CI_MAKEFILES := $(if $(shell grep -l 'mk/ci.mk' Makefile),,-f Makefile -f mk/ci.mk)
 CI_STEPS := ci-function ci-gpl ci-placed ci-equivalence ci-early ci-floorplan check-floorplan-bad
 
 .PHONY: ci $(CI_STEPS) check-placed-bad
@@ -15,7 +13,7 @@ ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) $(CI_MAKEFILES) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
 	  else result=FAILED; failed=$$((failed + 1)); fi; \
 	  echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
 	done; \
