@@ -62,4 +62,18 @@ puts $summary [format "cells %d" $count]
 puts $summary [format "area %.1f um2 (standard cells)" $area]
 puts $summary [format "slvt %.1f%% (rvt %d, lvt %d, slvt %d)" [expr {$count ? 100.0 * $by_vt(SLVT) / $count : 0}] $by_vt(RVT) $by_vt(LVT) $by_vt(SLVT)]
 puts $summary [format "registers %d" [llength [all_registers]]]
+
+# worst slack of the layout estimate; report_checks times unbuffered nets and ideal wires
+set worst ""
+set channel [open $out/estimate.txt]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^Path from .* slack (-?[\d.]+)$} $line -> slack] && ($worst eq "" || $slack < $worst)} {
+    set worst $slack
+  }
+}
+close $channel
+if {$worst eq ""} {
+  error "synthesis: the estimate report holds no path"
+}
+puts $summary [format "worst %.1f ps by the layout estimate" $worst]
 close $summary
