@@ -68,12 +68,12 @@ $(BUILD)/synth/synth.v: $(call stamp,$(RTL) $(SDC_FUNC) $(SYNTH_SCRIPT)) $(KIT_I
 floorplan: $(BUILD)/floorplan/floorplan.odb
 
 FLOORPLAN_SCRIPTS := flow/common.tcl flow/settings/floorplan.tcl flow/floorplan.tcl flow/macros.tcl \
-  flow/pins.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl
+  flow/pins.tcl flow/port_regions.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl
 
 $(BUILD)/floorplan/floorplan.odb: $(call stamp,$(BUILD)/synth/synth.v $(SDC_FUNC) $(FLOORPLAN_SCRIPTS)) $(KIT_INPUTS)
 	@mkdir -p $(@D)
 	$(call timed,NETLIST=$(BUILD)/synth/synth.v $(PNR_RUN) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -30 $(@D)/floorplan.log; exit 1; },floorplan)
-	@grep -E '^(floorplan|macros|scan_swap):' $(@D)/floorplan.log
+	@grep -E '^(floorplan|macros|port_regions|scan_swap):' $(@D)/floorplan.log
 
 $(BUILD)/floorplan/floorplan.def: $(BUILD)/floorplan/floorplan.odb ;
 
