@@ -1,6 +1,7 @@
 TOP := genoa_phv
 BUILD ?= build/$(TOP)
 THREADS ?= 8
+.DEFAULT_GOAL := all
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
@@ -23,11 +24,11 @@ SDC_SHIFT := $(wildcard constraints/$(TOP)_shift.sdc)
 export TOP BUILD THREADS KIT_DIR SDC_FUNC SDC_SHIFT
 export HOOK_DIR := tools/hooks
 
-include tools/tools.mk
-
 comma := ,
 stamp = $(patsubst %,$(STAMP)/%.md5,$(1))
 timed = start=$$(date +%s); $(1); echo "$(2) $$(( $$(date +%s) - start )) s" | tee $(BUILD)/$(2)/runtime.txt
+
+include tools/tools.mk
 
 .PHONY: all kit synth floorplan gpl place pictures eqcheck clean
 all: place
