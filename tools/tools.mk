@@ -5,6 +5,9 @@ SYNTH_RUN = gatesyn $(SYNTH_SCRIPT)
 # floorplan, placement and repair: laypnr, which takes OpenROAD's Tcl
 PNR_RUN = laypnr -exit
 
+# lines of the router's log that sum up congestion
+PNR_CONGESTION = ^Total .*%|Tightest area
+
 # pictures: OpenROAD from the DEF, since laypnr draws none and OpenROAD reads no laypnr database
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
