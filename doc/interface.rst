@@ -21,13 +21,20 @@ Signal      Domain                  Meaning
 =========== ======================= ==============================================
 
 Each reset passes a two-flop synchronizer in its own domain and then acts
-synchronously. A domain is in reset from the first edge of its clock at which
-the synchronized reset is seen asserted up to and including the edge at which
-it is seen released. A transfer taken in the one or two cycles before a domain
-enters reset is discarded with the rest of the state. No port accepts a
-transfer while the logic behind it is in reset: every ``ready`` of the
-``clk`` domain is low while that domain is in reset, and APB transfers are
-answered with an error as described below.
+synchronously. Let edge E be the first rising edge of ``clk`` at which
+``rst_n`` is sampled low. The synchronizer output is seen at edge E + 2, which
+clears the ``ready`` registers, and one register later the rest of the logic
+takes its reset at edge E + 3. The core domain is in reset from edge E + 3 up
+to and including the edge at which the logic sees the reset released, and
+every ``ready`` is low at each edge from E + 3 on while the domain is in
+reset. Transfers taken at edges E to E + 2 are discarded with the rest of the
+state. On release, let edge R be the first edge at which ``rst_n`` is sampled
+high: the logic runs from edge R + 3, and a ``ready`` is first high in the
+cycle after edge R + 2. In the ``pclk`` domain the logic takes its reset
+at edge E + 2 of ``pclk``, where E is the first edge at which ``presetn`` is
+sampled low. No port accepts a transfer while the logic behind it is in reset,
+and APB transfers are answered with an error while the ``clk`` domain is in
+reset, as described below.
 
 A reset of one domain alone:
 
