@@ -98,7 +98,7 @@ PLACE_SCRIPTS := flow/common.tcl flow/settings/place.tcl flow/place.tcl
 $(BUILD)/place/place.odb: $(call stamp,$(BUILD)/gpl/gpl.odb $(SDC_FUNC) $(PLACE_SCRIPTS)) $(KIT_INPUTS)
 	@mkdir -p $(@D)
 	$(call timed,$(PNR_RUN) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -30 $(@D)/place.log; exit 1; },place)
-	@grep -E '^place:|$(PNR_CONGESTION)' $(@D)/place.log
+	@grep -E '^place:|$(PNR_CONGESTION)|^(Net|Percentage drop) ' $(@D)/place.log
 
 $(BUILD)/place/place.def: $(BUILD)/place/place.odb ;
 
