@@ -9,7 +9,7 @@ PNR_RUN = laypnr -exit
 PNR_CONGESTION = ^Total .*%|Tightest area
 
 # pictures: OpenROAD from the DEF, since laypnr draws none and OpenROAD reads no laypnr database
-PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit
 
 # equivalence: eqcheck proves the netlist of global placement, scan stitched, against the RTL. It refuses
 # paths through links and inputs in its own folder, so it runs in the real folder with its inputs in in/.
