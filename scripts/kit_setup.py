@@ -167,6 +167,8 @@ def main():
 
     platform = Path(arguments.platform)
     out = Path(arguments.out)
+    if not (platform / "config.mk").is_file():
+        fail(f"no platform at {platform}: config.mk is missing")
     config = make_variables(platform / "config.mk")
     lib_dir = platform / "lib" / "NLDM"
     lef_dir = platform / "lef"
