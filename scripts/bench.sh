@@ -3,7 +3,7 @@
 # usage: scripts/bench.sh [-n CONTAINERS] [-r RTL_DIR] [-o BUILD_DIR] [-p PERIOD_NS] ["+test=NAME ..."]...
 set -euo pipefail
 
-containers=32
+containers=24
 rtl_dir=rtl
 build_dir=build/tb/verilator
 period_ns=0.943

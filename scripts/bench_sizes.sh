@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
 # The bench cannot override parameters, so each size runs on a copy of the RTL whose default
 # NUM_CONTAINERS is changed, with the same size given to the bench as +containers.
-# usage: scripts/bench_sizes.sh [SIZE...]   (default 24 28)
+# usage: scripts/bench_sizes.sh [SIZE...]   (default 28 32)
 set -euo pipefail
 
 sizes=("$@")
 if [ ${#sizes[@]} -eq 0 ]; then
-  sizes=(24 28)
+  sizes=(28 32)
 fi
 
 pattern='(parameter[[:space:]]+int[[:space:]]+NUM_CONTAINERS[[:space:]]*=[[:space:]]*)[0-9]+'
