@@ -30,7 +30,7 @@ timed = start=$$(date +%s); $(1); echo "$(2) $$(( $$(date +%s) - start )) s" | t
 
 include tools/tools.mk
 
-.PHONY: all kit synth floorplan gpl place pictures eqcheck clean
+.PHONY: all kit synth floorplan gpl place pictures equivalence clean
 all: place
 
 # content stamps: a stage reruns only when the bytes of an input change
@@ -108,7 +108,7 @@ pictures: $(BUILD)/floorplan/floorplan.png $(BUILD)/gpl/gpl.png $(BUILD)/place/p
 $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl $(KIT_INPUTS)
 	DEF=$< PICTURE=$@ $(PICTURE_RUN) flow/picture.tcl > $(@:.png=.picture.log) 2>&1 && test -s $@ || { tail -20 $(@:.png=.picture.log); exit 1; }
 
-eqcheck: $(BUILD)/eqcheck/pass
+equivalence: $(EQ_DIR)/pass
 
 # targets kept beside the flow (checks, benches)
 -include $(wildcard mk/*.mk)

@@ -34,7 +34,7 @@ ci-placed:
 	  openroad -no_splash -no_init -exit scripts/check_placed.tcl > $(BUILD)/gpl/check_placed.log 2>&1 || status=$$?; \
 	  grep -E '^(PASS|FAIL)|passed,' $(BUILD)/gpl/check_placed.log; exit $$status
 
-ci-equivalence: eqcheck
+ci-equivalence: equivalence
 
 ci-early:
 	@test -f $(PLACED_DEF) || { echo "ci-early: no $(PLACED_DEF)"; exit 1; }
