@@ -9,8 +9,8 @@ deparses the final vector with the head bytes toward the traffic manager. The
 block is built in ASAP7 for a core clock of 943 ps (1.06 GHz) and sustains one
 packet every four cycles (265 Mpps).
 
-The block is one flat level, ``genoa_phv``. At about 50,000 cells it fits one
-layout run, and a partition boundary would cut the gather bus between the
+The block is one flat level, ``genoa_phv``. At about 69,000 placed cells it
+fits one layout run, and a partition boundary would cut the gather bus between the
 vector banks and the key crossbar, which is the most critical wiring of the
 block. The ports, data formats, register map, error outcomes and the cases
 where requests meet are specified in the interface document (``interface.rst``)
@@ -24,8 +24,8 @@ Parameters
 ==================== ============ =================================================
 Parameter            Value        Note
 ==================== ============ =================================================
-``NUM_CONTAINERS``   32           24, 28 and 32 are accepted (N below)
-vector banks         N / 4        8 at N = 32, one bank fewer per four containers
+``NUM_CONTAINERS``   24           24, 28 and 32 are accepted (N below)
+vector banks         N / 4        6 at N = 24, one bank fewer per four containers
 packet slots         64
 profiles             16           each with a container mask and 16 key selects
 key slots            16           32 bits each
@@ -72,7 +72,8 @@ vector     ``fakeregfile_128x64`` N/4   masked 1R1W, ``rclk`` and   8.36 x 33.6
 head       ``fakeram7_64x256``    2     single port, no mask        33.25 x 46.8
 ========== ====================== ===== =========================== ==============
 
-The kit ships no simulation model with the right ports for either macro, so
+The delivered block has 8 macros: 6 vector banks and 2 head banks. The kit
+ships no simulation model with the right ports for either macro, so
 both have simulation models in ``models/``. Both macros have typical timing
 views only, and the figures below that rest on those views are estimates.
 
@@ -84,13 +85,17 @@ written as zero, which keeps the data of an earlier packet in the same slot out
 of keys and output. Head bank h holds head bytes 32h to 32h + 31 of slot s at
 address s.
 
-=== ===== ============== ================= =====================
-N   Banks Lanes per beat Word 0 containers Word 1 containers
-=== ===== ============== ================= =====================
-32  8     0 to 15        0 to 15           16 to 31
-28  7     0 to 13        0 to 13           14 to 27
-24  6     0 to 11        0 to 11           12 to 23
-=== ===== ============== ================= =====================
+=== ===== ============== ================= ================= =============
+N   Banks Lanes per beat Word 0 containers Word 1 containers Lanes ignored
+=== ===== ============== ================= ================= =============
+24  6     0 to 11        0 to 11           12 to 23          12 to 15
+28  7     0 to 13        0 to 13           14 to 27          14 and 15
+32  8     0 to 15        0 to 15           16 to 31          none
+=== ===== ============== ================= ================= =============
+
+At N = 24 the container numbers 24 to 31 name no container. A key select,
+a write-back index or a mask bit in that range is handled as the interface
+document states for values of N or more.
 
 Port schedule
 -------------
@@ -134,9 +139,9 @@ Cycle   Step
 1       word 0 read address to all banks, the profile's key selects read
         from the table
 2       word 0 data captured in the gather register, word 1 read address
-3       16-to-1 selection among the word 0 containers registered, word 1
-        data captured in the gather register
-4       16-to-1 selection among the word 1 containers and the final 2-to-1,
+3       N/2-to-1 selection among the word 0 containers registered (12-to-1
+        at N = 24), word 1 data captured in the gather register
+4       N/2-to-1 selection among the word 1 containers and the final 2-to-1,
         into the key output register at the north edge
 5       ``key_valid``, ``key_slot`` and ``key_data`` at the ports
 ======= ===================================================================
@@ -151,8 +156,8 @@ The crossbar is 16 select multiplexers, one per key slot, as in the switchbox
 of a fully connected crossbar interconnect (A Flexible Datapath Interconnect
 for Embedded Applications, section IV.B). The selects are decoded one-hot per
 word. The crossbar is bit-sliced. Bit j of each key slot is selected from bit j
-of the containers, and the gather register (one word of all banks, 512 bits,
-loaded twice per key) is laid out with bit j of all containers side by side.
+of the containers, and the gather register (one word of all banks, N x 16
+bits, 384 at N = 24, loaded twice per key) is laid out with bit j of all containers side by side.
 Each of the 32 slices is then local. A select of N or more matches no container
 and gives zero.
 
@@ -275,9 +280,10 @@ Scan
 The block has full scan with 16 chains. Chains 0 to 14 are on ``clk`` and
 balanced, and chain 15 is on ``pclk``. Flops are swapped to scan flops after
 the floorplan and stitched by location after the first global placement, so
-the RTL drives ``scan_out`` low and leaves ``scan_in`` unread. From the cell
-estimate below, each ``clk`` chain holds about 900 flops and a pattern shifts
-in about 9 us at 10 ns. No chain ends on the first stage of a synchronizer.
+the RTL drives ``scan_out`` low and leaves ``scan_in`` unread. At N = 24 the
+``clk`` chains hold 1,138 or 1,139 flops each and the ``pclk`` chain 81, so a
+pattern shifts in about 11.4 us at 10 ns (make place, build/genoa_phv, commit
+328cf7e). No chain ends on the first stage of a synchronizer.
 
 In ``shift`` mode ``scan_en`` is 1, all clock gates are open through their
 test enables, both clocks run at 10 ns, and each port has 40% of its clock
@@ -286,71 +292,111 @@ period outside the block.
 Sizes and margins
 -----------------
 
-Cell and area estimate
-~~~~~~~~~~~~~~~~~~~~~~
+Cell count and delivered size
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The estimate counts flops from the registers that the units need at N = 32 and
-other cells from their data paths. A scan flop (``SDFHx1``) is 1.35 x 0.27 um,
-0.365 um2, and the other cells are taken at 0.12 um2 on average.
+The first plan estimated about 55,000 cells at N = 32, 13,700 of them flops,
+and took 50,000 cells of 0.2 um2 for the floorplan. The first full synthesis
+gave far more, so the delivered size was chosen from measured counts. The
+specification accepts 24 to 32 containers, and N = 24 comes nearest its
+50,000 placed cells.
 
-================================= ======= ============ ============
-Unit                              Flops   Other cells  Area (um2)
-================================= ======= ============ ============
-parser input                      550     700          285
-slot manager and queues           1,800   2,700        980
-vector store arbitration          0       1,500        180
-key unit                          1,700   12,000       2,060
-write-back                        2,800   6,500        1,800
-deparse fetch                     1,600   700          670
-deparser                          3,300   8,500        2,225
-configuration                     1,950   2,500        1,010
-hold buffers at macro inputs      0       3,400        410
-clock tree and repair buffers     0       2,500        300
-total                             13,700  41,000       9,920
-================================= ======= ============ ============
+=== ===== ====== ========= ============ ============
+N   Banks Cells  Registers Area (um2)   Placed cells
+=== ===== ====== ========= ============ ============
+32  8     72,847 19,407    11,188       80,935
+28  7     66,857 18,283    10,312       not placed
+24  6     61,381 17,162    9,478        68,726
+=== ===== ====== ========= ============ ============
 
-The key unit's other cells are 512 key bits, each two 16-to-1 selections and a
-2-to-1 with the fan-out of the one-hot selects. The hold buffers allow two for
-each of the 1,680 macro inputs, whose views ask for 50 ps of hold. The total of
-about 55,000 cells and 10,000 um2 is taken for the floorplan as 50,000 cells of
-0.2 um2. The first synthesis replaces the estimate, and the core is resized
-from its netlist.
+Cells, registers and area are those of the synthesis summary. Cells and area
+count standard cells alone, and the registers include the macros. Placed cells
+leave out the taps and end caps. The figures come from these runs:
+
+* N = 32: make place, build/flow, commit 7071bca
+* N = 28: synthesis alone, build/size_n28, commit 72bcea0 with
+  ``NUM_CONTAINERS`` set to 28
+* N = 24: make place, build/genoa_phv, commit 328cf7e (synthesis in
+  build/size_n24 at commit 72bcea0 gave the same 61,381 cells)
+
+The block therefore holds about 61,000 synthesized and 69,000 placed cells at
+N = 24, about 37% more than the first plan's 50,000. Placement adds 2,007 port
+buffers and about 5,340 buffers from timing-driven global placement and the
+repair after it.
+
+The flops explain about a third of the excess. The table compares the
+estimate with the flops of the synthesized netlists, counted by unit.
+
+======================== ======== ====== ======
+Unit                     Estimate N = 32 N = 24
+======================== ======== ====== ======
+parser input             550      543    539
+slot manager and queues  1,800    2,717  2,717
+vector store             0        656    492
+key unit                 1,700    2,169  1,913
+write-back               2,800    2,190  1,856
+deparse fetch            1,600    3,194  2,666
+deparser                 3,300    5,948  5,122
+configuration            1,950    1,975  1,844
+reset synchronizers      0        5      5
+total                    13,700   19,397 17,154
+======================== ======== ====== ======
+
+Most of the extra flops lie in the deparse path. The fetch holds two
+read-ahead records, and the deparser has two input stages ahead of the packer
+besides the packer and output registers, 9,142 flops at N = 32 against 4,900
+estimated. The slot manager's queues and per-slot tables add about 900 flops,
+and the registered bank writes of the vector store 656. The write-back, with
+its two-entry buffer and write queues, came out about 600 below its estimate.
+
+The other cells, about 53,000 at N = 32 against 41,000 estimated, cannot be
+split by unit because synthesis flattens the logic. The largest logic that
+grows with N is the key crossbar. It is bit-sliced, so each of the 512 key
+bits has its own selection among N container bits, and the one-hot selects of
+the 16 key slots fan out to all 32 slices. From N = 32 to 24 the other cells
+fall by about 9,200.
 
 Core and macros
 ~~~~~~~~~~~~~~~
 
-The macros take 8 x 281 + 2 x 1,556 = 5,359 um2 (8.36 x 33.6 um and 33.25 x
-46.8 um). Utilization is counted as cells, taps and macros over the core at the
-start of placement, and the target is 48%. The core is then (10,000 + 5,359) /
-0.48, about 32,000 um2. At 1.3:1 the height is the square root of 32,000 / 1.3,
-which is 157 um, and the width 204 um. The taps, one every 25 um in each 0.27
-um row, add under 1% to the placed area, and the floorplan script counts them
-when it sizes the core. The die adds a margin of 2.8 um at the sides and 2.2 um
-at top and bottom.
+The 8 macros take 6 x 280.9 + 2 x 1,556.1 = 4,797.6 um2 (8.36 x 33.6 um and
+33.25 x 46.8 um). Utilization is counted as cells, taps and macros over the
+core at the start of placement, and the target is 48%. The floorplan script
+sizes the core from the synthesized netlist after the flops are swapped to
+scan flops, 10,728.6 um2 of cells, and adds the macros and the taps. At 1.3:1
+and rounded to whole rows and sites, the core is 206.064 x 158.490 um
+(32,659 um2), and the starting utilization is 47.9%. The die adds 2.808 um at
+the sides and 2.160 um at top and bottom, so it is 211.680 x 162.810 um.
+After placement the utilization is 49.9% (make place, build/genoa_phv, commit
+328cf7e).
 
 Pin density
 ~~~~~~~~~~~
 
-Pins lie on the die edge (about 209.6 x 161.3 um). The north and south edges
-use the vertical layers M5 (0.048 um pitch) and M7 (0.064 um pitch), and the
-west and east edges the horizontal layers M4 (0.048 um) and M6 (0.064 um),
-with the pins of each span alternating between the two layers.
+The ports do not depend on N, and the block has 2,017 signal pins at every
+size (west 543, north 833, east 523, south 118, of which ``clk`` and ``rst_n``
+sit at the centre of the south edge). Pins lie on the die edge. The north and
+south edges use the vertical layers M5 (0.048 um pitch) and M7 (0.064 um
+pitch), and the west and east edges the horizontal layers M4 (0.048 um) and
+M6 (0.064 um), with the pins of each span alternating between the two layers.
 
 ====== ============================= ===== ========= ========= ==========================
 Edge   Span used                     Pins  Spacing   Per layer Tracks per pin of a layer
 ====== ============================= ===== ========= ========= ==========================
-north  key, east 60% (126 um)        521   0.24 um   0.48 um   10 on M5, 7 on M7
-north  write-back, west 40% (84 um)  312   0.27 um   0.54 um   11 on M5, 8 on M7
-west   whole edge (161 um)           543   0.30 um   0.59 um   12 on M4, 9 on M6
-east   above the head banks (110 um) 523   0.21 um   0.42 um   9 on M4, 6 on M6
-south  west of the head banks        116   0.92 um   1.8 um    38 on M5, 28 on M7
-       (107 um)
+north  key, east 60% (127 um)        521   0.24 um   0.49 um   10 on M5, 7 on M7
+north  write-back, west 40% (85 um)  312   0.27 um   0.54 um   11 on M5, 8 on M7
+west   whole edge (163 um)           543   0.30 um   0.60 um   12 on M4, 9 on M6
+east   above the head banks (113 um) 523   0.22 um   0.43 um   9 on M4, 6 on M6
+south  west of the head banks        116   0.94 um   1.9 um    39 on M5, 29 on M7
+       (109 um)
 ====== ============================= ===== ========= ========= ==========================
 
-The north edge carries 833 pins in about 210 um, one every 0.25 um on
-average. The
-edges total 2,017 pins (west 543, north 833, east 523, south 118, of which
-``clk`` and ``rst_n`` sit at the centre of the south edge).
+The north edge carries 833 pins in 211.7 um, one every 0.25 um on average.
+The spans above are the room that each group may use. The pin placer draws
+each group toward its port registers and used less of it in the placed run:
+the deparse pins take y = 57 to 97 um of the east edge, the key pins x = 85
+to 168 um and the write-back pins x = 32 to 76 um of the north edge, at two
+tracks or more apart (make place, build/genoa_phv, commit 328cf7e).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -393,15 +439,22 @@ becomes 50 x 1.5 = 75 ps. Hold stays at the view's 50 ps at all corners.
 From a bank's read data to the gather register in its channel, 943 - 327 - 30
 = 586 ps remain for a wire of under 20 um and the flop's setup. From a
 register to a macro input 943 - 30 - 75 = 838 ps remain for the address
-fan-out across the bank row.
+fan-out across the bank row. At N = 24 the macros have 1,392 inputs besides
+their clocks (144 on each vector bank, 264 on each head bank), each with the
+50 ps hold.
+
+After placement at N = 24, with ideal clocks and the derate, the worst path
+from a macro's read data has 320 ps of slack (a vector bank into the deparse
+fetch) and the worst path into a macro input 231 ps (make place,
+build/genoa_phv, commit 328cf7e). Both figures are estimates.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
 
 The tree must reach all sinks within 350 ps at SS so that the block balances
-with the parser and stage blocks. Its sinks are about 13,700 flops, the clock
-gates and 18 SRAM clock pins (``rclk`` and ``wclk`` of each vector bank and
-``clk`` of each head bank). Clock slew at register pins is at most 60 ps at the
+with the parser and stage blocks. At N = 24 its sinks are 17,154 flops, 95
+clock gates and 14 SRAM clock pins (``rclk`` and ``wclk`` of each of the 6
+vector banks and ``clk`` of each head bank). Clock slew at register pins is at most 60 ps at the
 typical corner. The 350 ps is also the clock path on which the 5% OCV of the
 port budgets is taken.
 
@@ -412,28 +465,49 @@ The specification limits static drop to 2% per rail at the slow corner,
 0.02 x 0.63 V = 12.6 mV. The budget is shared as 3 mV in the M8 and M9 mesh,
 6 mV in the M5 and M6 straps with their vias, and 3 mV in the M1 and M2 rails.
 The macros are taken at the specification's 4 mW for each vector bank and
-6 mW for each head bank, which at 0.63 V is 6.3 and 9.5 mA, about 70 mA for
-the ten. These macro figures are estimates. The logic's current comes from the
-sustained workload's power at the slow corner.
+6 mW for each head bank, which at 0.63 V is 6.3 and 9.5 mA. The 8 macros of
+the delivered block draw 6 x 6.3 + 2 x 9.5 = 57 mA (36 mW). These macro
+figures are estimates. The logic's current comes from the sustained workload's
+power at the slow corner.
+
+The flow estimates the drop after placement, with an input activity of 0.1 in
+place of the workload and the macro figures above, fed at the M9 pins. It
+gives 9.1 mV (1.44%) on VDD and 8.3 mV (1.32%) on VSS for 81 mW in all (make
+place, build/genoa_phv, commit 328cf7e). Sign-off's figure with the
+workload's power has not been run yet.
 
 First floorplan
 ---------------
 
-North is up and coordinates are in um from the lower left corner of the core
-(204 x 157 um). The plan follows the data flow: the parser enters at the west
-edge and writes across the bank row, the key crossbar takes the gather bus
-north to the key pins, the write-back comes down from the north-west, and the
-deparser reads the bank row and the head banks and leaves at the east edge.
+North is up and coordinates are in um from the lower left corner of the die
+(211.680 x 162.810 um), whose core runs from (2.808, 2.160) to (208.872,
+160.650). The plan follows the data flow: the parser enters at the west edge
+and writes across the bank row, the key crossbar takes the gather bus north to
+the key pins, the write-back comes down from the north, and the deparser reads
+the bank row and the head banks and leaves at the east edge. The figures below
+are those of the floorplan and placement at N = 24 (make place,
+build/genoa_phv, commit 328cf7e).
 
-Vector bank row. The N/4 vector banks stand in one row across the die, just
-south of the key crossbar band, which takes the top 36% of the core height
-(about 56 um). Their lower edge is near y = 67 and their upper edge near
-y = 100. The banks form four facing pairs. The left bank of each pair is
-mirrored (MY) and the right bank is unrotated (R0). Both pin edges then face a
-shared channel that holds the read capture, the gather register bits and the
-write multiplexers of the pair. A pair is 2 x 8.36 + 14 + 2 x 1 = 32.7 um wide,
-and with 2 um between pairs the row runs from the parser strip at x = 15 to
-about x = 152.
+Vector bank row. The 6 vector banks stand in one row just south of the key
+crossbar band, which takes the top 36% of the core height (57 um). The row
+runs from y = 69.12 to 102.72. The banks form three facing pairs. The left
+bank of each pair is mirrored (MY) and the right bank is unrotated (R0). Both
+pin edges then face a shared channel that holds the read capture, the gather
+register bits and the write multiplexers of the pair. A pair is 2 x 8.36 + 14
++ 2 x 1 = 32.7 um wide before the macros are snapped to the placement grid,
+and the pairs lie 2 um apart.
+
+===== ================ ====================== =================
+Pair  Banks (MY, R0)   Bank x                 Channel x
+===== ================ ====================== =================
+1     0, 1             18.144, 42.768         26.504 to 42.768
+2     2, 3             53.136, 77.760         61.496 to 77.760
+3     4, 5             88.128, 112.752        96.488 to 112.752
+===== ================ ====================== =================
+
+Each channel has 14.26 um of rows between the halos. The row runs from the
+parser strip at x = 18.1 to x = 121.1. The outline and the row are laid out
+for N = 24 alone.
 
 Channels (design review, R5). The macro pins all lie on M4 along one vertical
 edge. Macros are therefore placed unrotated or mirrored about the vertical axis
@@ -445,65 +519,76 @@ edge has a 14 um channel for the read capture and the hold buffers. The
 
 Head banks. The two head banks stand side by side at the south edge, east of
 centre and against the east edge of the core, unrotated, each with its 14 um
-pin channel to the west. Together with the halos they take about 99 x 49 um,
-from x = 105 to the east edge.
+pin channel to the west. They lie at x = 125.712 and 175.392, from y = 2.16 to
+48.96. With their halos and channels they take 99 x 48 um, from x = 109.7 to
+the east edge of the core.
 
-Regions.
+Regions. The flow binds only the port registers, to strips 14 um deep along
+the edge of their port. The rest is placed freely, and the placer puts some
+units elsewhere than the data flow suggests: the write-back next to the south
+side of the bank row, and the slot manager and the configuration along its
+north side, near the key unit that reads their queue and tables. Timing
+closes with this placement.
 
-================================= ======================= ====================
-Region                            Place                   Cells (um2)
-================================= ======================= ====================
-parser input registers            strip along the west    285
-                                  edge, x below 15
-key crossbar and selection        band above the bank     2,060
-registers, key output registers   row, key outputs along
-                                  the north edge east of
-                                  x = 82
-write-back buffer, decode and     north-west, write       1,800
-bank write queues                 queues above the banks
-                                  they write
-deparse fetch and deparser,       east of the bank row    2,895
-output registers                  and above the head
-                                  banks, outputs on the
-                                  east edge
-slot manager, queues,             south of the bank row,  1,990
-configuration, APB slave          west of the head banks
-================================= ======================= ====================
+======================== ============================== ====== ===============
+Unit                     Planned region                 Flops  Placed centroid
+======================== ============================== ====== ===============
+parser input             strip along the west edge      539    (10, 46)
+key unit                 band above the bank row, key   1,913  (130, 128)
+                         outputs on the north edge
+                         east of x = 85
+write-back               north-west, above the banks    1,856  (57, 68)
+                         it writes
+vector store             around the bank row            492    (62, 64)
+deparse fetch            east of the bank row, above    2,666  (139, 67)
+                         the head banks
+deparser                 east of the bank row, outputs  5,122  (160, 75)
+                         on the east edge
+slot manager             south of the bank row, west    2,717  (36, 98)
+                         of the head banks
+configuration, APB slave south of the bank row, west    1,844  (90, 104)
+                         of the head banks
+======================== ============================== ====== ===============
 
-The band above the bank row holds about 3,900 um2 of cells in about
-152 x 56 um. It is kept at about 45% because the crossbar is bound by its
-wires, not by its cells. The deparser region (about 52 x 108 um) is the densest,
-at about 52%, and is the region to widen first if the placed density there is
-too high.
+The placed centroid is the mean position of the unit's flops. Over the free
+core the cells take 42% of the area. The band above the bank row is at 40%,
+which leaves room for the crossbar's wires. The densest part, at 53%, lies
+east of the bank row between the head banks and that band (87 x 54 um), where
+the deparser and the deparse fetch sit, and it is the region to widen first if
+routing fails there. The trial global route after placement has no overflow.
+Its tightest area (119% of what detailed routing can fill) is at the west pin
+edge of bank 3, and 1.6% of the die is above 100%.
 
 Pins. The parser pins take the west edge, the deparse pins the east edge above
 the head banks, the write-back pins the west 40% of the north edge and the key
 pins the rest of it. The APB and scan pins and ``pclk`` and ``presetn`` take
-the south edge west of the head banks, and ``clk`` and ``rst_n`` sit at the
-centre of the south edge.
+the south edge west of the head banks (x below 108.7), and ``clk`` and
+``rst_n`` sit at the centre of the south edge.
 
 Power grid
 ~~~~~~~~~~
 
 Signals use M1 to M7, and M8 and M9 carry power alone. The block's supply pins
-are on M9, where the chip grid can feed each M9 strap. The grid steps down from an
-M8 and M9 mesh (1.6 um straps at a 20 um pitch) to M5 and M6 straps (5.4 um
-pitch) and to the M1 and M2 rails. M8 runs parallel to M6 and connects down to
-the M5 straps that it crosses. Each macro's supply pins (M4) meet the M5 straps
-that cross it. The via arrays above M6 are given an explicit cut pitch, because
-the default arrays break the cut spacing rules there.
+are on M9, where the chip grid can feed each M9 strap. The grid steps down from
+an M8 and M9 mesh (1.6 um straps at a 10 um pitch) to M5 straps (0.312 um at a
+2.7 um pitch) and M6 straps (0.288 um at a 5.4 um pitch), and to the M1 and M2
+rails. The M5 straps are wider and denser than the kit's default because they
+carried most of the drop at 0.12 um every 5.4 um. M8 runs parallel to M6 and
+connects down to the M5 straps that it crosses. Each macro's supply pins (M4)
+meet the M5 straps that cross it. The via arrays above M6 are given an
+explicit cut pitch, because the default arrays break the cut spacing rules
+there.
 
 Clock plan
 ~~~~~~~~~~
 
-``clk`` enters at the centre of the south edge and runs on a trunk to the
-middle of the die, which lies in the channel of the third bank pair from the
-west. The tree
-is built on M5 and above with non-default rules. The SRAM clock pins join the
-register tree rather than a separate macro tree, so that the banks are clocked
-with the flops that launch into them and capture from them, and the hold
-buffers at the macro inputs stay few. ``pclk`` has a small separate tree in the
-south region. No clock is generated inside the block.
+``clk`` enters at the centre of the south edge (x = 105.8) and runs on a trunk
+to the middle of the die, which lies in the channel of the third and eastmost
+bank pair. The tree is built on M5 and above with non-default rules. The SRAM
+clock pins join the register tree rather than a separate macro tree, so that
+the banks are clocked with the flops that launch into them and capture from
+them, and the hold buffers at the macro inputs stay few. ``pclk`` has a small
+separate tree in the south region. No clock is generated inside the block.
 
 Verification plan
 -----------------
@@ -537,9 +622,29 @@ uses no DPI and writes no files. Its runs are:
 * APB table changes under traffic
 * every error of the interface document's error table
 
-The bench also builds at N = 24 and 28 with every container enabled, keyed and
-deparsed. Those builds run outside sign-off, whose bench cannot override
-parameters.
+The bench models N = 24 by default, as the RTL does. It also runs at N = 28
+and 32 (``scripts/bench_sizes.sh``) with every container enabled, keyed and
+deparsed. Those runs use a copy of the RTL with another default and run
+outside sign-off, whose bench cannot override parameters. At N = 24 the
+bench writes masks and key selects over the whole range 0 to 31 and sends
+write-back indexes of 24 to 31. It drives lanes 12 to 15 with zero data and
+low enables, as the interface requires, so it does not show that the block
+ignores other values there.
+
+================= ================================ ===========================
+Run               Result                           Where
+================= ================================ ===========================
+sign-off bench at 15 of 15 runs passed,            build/signoff_n24, commit
+N = 24            ``packet_interval_cycles`` 4,    a5d19d5
+                  ``key_latency_cycles`` 5
+bench at N = 28   all 11 runs passed at each size, scripts/bench_sizes.sh,
+and 32            4.000 and 5                      build/bench_sizes, commit
+                                                   a5d19d5
+placement at      worst setup +44.2 ps at SS in    make place, build/genoa_phv,
+N = 24            ``func`` with ideal clocks, no   commit 328cf7e
+                  failing endpoint, no overflow in
+                  the trial route
+================= ================================ ===========================
 
 Short scripts of the project cover what the sign-off command does not measure:
 a scan shift simulation through each chain, a four-state simulation in which no
