@@ -4,8 +4,19 @@ Genoa-PHV interface
 Genoa-PHV holds the packet header vector of one switch pipeline between the
 parser and the match-action stages. This document gives what is seen at the
 ports and in the registers, in enough detail to verify the block from it. The
-parameter ``NUM_CONTAINERS`` (N below) is 32 in the delivered block, and the
-RTL also builds at 24 and 28.
+parameter ``NUM_CONTAINERS`` (N below) is 24 in the delivered block, and the
+RTL also builds at 28 and 32. The ports are the same at every size. The
+container numbers that N leaves unused are handled as follows.
+
+===================================== ============ ============ ============
+Item                                  N = 24       N = 28       N = 32
+===================================== ============ ============ ============
+``prs_data`` lanes used on beats 0, 1 0 to 11      0 to 13      0 to 15
+lanes and ``prs_enable`` bits ignored 12 to 15     14, 15       none
+key selects that read zero            24 to 31     28 to 31     none
+``wb_index`` values ignored           24 to 31     28 to 31     none
+mask bits that read zero              24 to 31     28 to 31     none
+===================================== ============ ============ ============
 
 Clocks, resets and modes
 ------------------------
