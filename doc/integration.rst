@@ -3,8 +3,10 @@ Genoa-PHV integration notes
 
 Genoa-PHV is one hard block, ``genoa_phv``, placed once in each of the 32
 switch pipelines between the parser and the match-action stages. It is
-delivered at ``NUM_CONTAINERS`` = 32 as a routed block of about 209.6 x
-161.3 um with ten SRAM macros inside. Its ports, data formats and registers
+delivered at ``NUM_CONTAINERS`` = 24 as a routed block of 211.680 x
+162.810 um with 8 SRAM macros inside (6 vector banks and 2 head banks).
+Containers 24 to 31 do not exist in it, and the interface document states how
+the ports and registers treat them. Its ports, data formats and registers
 are specified in the interface document (``interface.rst``), and its
 structure, floorplan and budgets in the specification (``plan.rst``). These
 notes give what the chip must provide and may assume.
@@ -116,18 +118,19 @@ There are 16 chains. Chains 0 to 14 are on ``clk`` and chain 15 is on
 ``pclk``, with ``scan_in[k]`` and ``scan_out[k]`` at the south edge.
 ``scan_en`` opens all clock gates and selects the scan path, and must be 0 in
 functional operation. Both clocks shift at 10 ns. The chain lengths are in the
-hand-off netlist. From the estimate, each ``clk`` chain holds about 900 flops.
+hand-off netlist. After placement each ``clk`` chain holds 1,138 or 1,139
+flops and the ``pclk`` chain 81.
 
 Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, with pins on the M9 straps
-of its mesh (1.6 um wide at a 20 um pitch). The chip grid must connect to
+of its mesh (1.6 um wide at a 10 um pitch). The chip grid must connect to
 every M9 strap. The block holds its own static drop within 2% of 0.63 V,
 12.6 mV at the slow corner, measured from its M9 pins. The chip's own drop
 down to those pins adds to it and is budgeted at chip level. The macros are
-estimated at 4 mW for each vector bank and 6 mW for each head bank, 44 mW for
-the ten. The logic's power comes from the sustained workload and is given with
+estimated at 4 mW for each vector bank and 6 mW for each head bank, 36 mW
+(57 mA at 0.63 V) for the eight. The logic's power comes from the sustained workload and is given with
 the hand-off.
 
 Hand-off views
