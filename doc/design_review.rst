@@ -7,6 +7,11 @@ concrete cases through it and recomputed its budgets. Each fault below was
 shown by its failing case and fixed in the plan before the RTL was written.
 Model cases are the JSON files in ``tests/cases/``.
 
+The plan reviewed here was for 32 containers. The block is now delivered at
+24, with 6 vector banks in three pairs and a core sized from the first
+synthesis, and that change goes through the same review. Its findings will be
+added as further rows.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 27
@@ -42,9 +47,9 @@ Model cases are the JSON files in ``tests/cases/``.
      - high
      - Lane i of beat b carries container b N/2 + i, and lanes N/2 to 15
        are ignored.
-     - Bench builds at N = 24 and 28 with every container enabled, keyed
-       and deparsed. Model cases ``index_and_select_above_n24`` and
-       ``lanes_n28``.
+     - The bench at N = 24, its default, and its runs at N = 28 and 32,
+       with every container enabled, keyed and deparsed. Model cases
+       ``index_and_select_above_n24`` and ``lanes_n28``.
    * - R4
      - A ``rst_n`` reset with an APB write in flight lets the write land
        while ``apb_pslverr`` reports it failed, and a stale acknowledge
@@ -71,7 +76,8 @@ Model cases are the JSON files in ``tests/cases/``.
        12.6 mV.
      - high
      - 12.6 mV at SS, shared as 3 mV in M8 and M9, 6 mV in straps and
-       vias and 3 mV in rails, with the macros at 6.3 and 9.5 mA.
+       vias and 3 mV in rails, with the macros at 6.3 and 9.5 mA (57 mA
+       for the 8 macros at N = 24).
      - Sign-off IR check at SS on the first routed layout.
    * - R7
      - After a stall, key requests at four adjacent edges make the
