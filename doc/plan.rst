@@ -324,8 +324,9 @@ N = 24, about 37% more than the first plan's 50,000. Placement adds 2,007 port
 buffers and about 5,340 buffers from timing-driven global placement and the
 repair after it.
 
-The flops explain about a third of the excess. The table compares the
-estimate with the flops of the synthesized netlists, counted by unit.
+At N = 32 the flops explain about a third of the excess over the estimate.
+The table compares the estimate with the flops of the synthesized netlists,
+counted by unit.
 
 ======================== ======== ====== ======
 Unit                     Estimate N = 32 N = 24
@@ -338,7 +339,7 @@ write-back               2,800    2,190  1,856
 deparse fetch            1,600    3,194  2,666
 deparser                 3,300    5,948  5,122
 configuration            1,950    1,975  1,844
-reset synchronizers      0        5      5
+reset registers          0        5      5
 total                    13,700   19,397 17,154
 ======================== ======== ====== ======
 
@@ -527,8 +528,8 @@ Regions. The flow binds only the port registers, to strips 14 um deep along
 the edge of their port. The rest is placed freely, and the placer puts some
 units elsewhere than the data flow suggests: the write-back next to the south
 side of the bank row, and the slot manager and the configuration along its
-north side, near the key unit that reads their queue and tables. Timing
-closes with this placement.
+north side, near the key unit that reads their queue and tables. Setup is met
+after this placement with ideal clocks (worst +44.2 ps at SS).
 
 ======================== ============================== ====== ===============
 Unit                     Planned region                 Flops  Placed centroid
