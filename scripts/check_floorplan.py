@@ -18,7 +18,17 @@ TARGET_ASPECT = 1.3
 ASPECT_TOLERANCE = 0.01
 HALO_UM = 1.0
 CHANNEL_UM = 14.0
-MACRO_COUNTS = {"fakeregfile_128x64": 8, "fakeram7_64x256": 2}
+
+
+def delivered_containers(top="rtl/genoa_phv.sv"):
+    """The default of NUM_CONTAINERS in the top, which sets the vector bank count."""
+    found = re.findall(r"parameter\s+int\s+NUM_CONTAINERS\s*=\s*(\d+)", open(top).read())
+    if len(found) != 1:
+        raise SystemExit(f"check_floorplan: no single NUM_CONTAINERS default in {top}")
+    return int(found[0])
+
+
+MACRO_COUNTS = {"fakeregfile_128x64": delivered_containers() // 4, "fakeram7_64x256": 2}
 MACRO_ORIENTATIONS = {"N", "FN"}
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 POWER_LAYERS = {"M8", "M9"}
