@@ -7,8 +7,8 @@ delivered at ``NUM_CONTAINERS`` = 24 as a routed block of 211.680 x
 162.810 um with 8 SRAM macros inside (6 vector banks and 2 head banks).
 Containers 24 to 31 do not exist in it, and the interface document states how
 the ports and registers treat them. Its ports, data formats and registers
-are specified in the interface document (Genoa-PHV interface), and its
-structure, floorplan and budgets in the specification (Genoa-PHV specification). These
+are specified in the document Genoa-PHV interface, and its
+structure, floorplan and budgets in the Genoa-PHV specification. These
 notes give what the chip must provide and may assume.
 
 Placement and pins

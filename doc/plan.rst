@@ -13,7 +13,7 @@ The block is one flat level, ``genoa_phv``. At about 69,000 placed cells it
 fits one layout run, and a partition boundary would cut the gather bus between the
 vector banks and the key crossbar, which is the most critical wiring of the
 block. The ports, data formats, register map, error outcomes and the cases
-where requests meet are specified in the interface document (Genoa-PHV interface)
+where requests meet are specified in the document Genoa-PHV interface
 and are not repeated here. This document gives the structure behind them, the
 derivation of the sizes and margins, the floorplan and clocking, and the
 verification plan.
