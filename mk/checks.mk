@@ -1,0 +1,125 @@
+# targets that sign-off does not measure, judged on the databases of one run
+CHECK_RUN ?= $(BUILD)
+CHECK_OUT ?= build/checks/$(notdir $(CHECK_RUN))
+CHECK_THREADS ?= 4
+CHECK_KIT = $(CHECK_RUN)/kit/kit.tcl
+CHECK_LAYER_RC = $(CHECK_RUN)/kit/layer_rc.tcl
+CHECK_SDC = constraints/$(TOP)_func.sdc
+
+# stage databases of the run
+SYNTH_NETLIST ?= $(CHECK_RUN)/synth/synth.v
+FLOORPLAN_START_DEF ?= $(CHECK_RUN)/floorplan/floorplan.def
+PLACE_DB ?= $(CHECK_RUN)/place/place.odb
+PLACE_CHECK_DEF ?= $(CHECK_RUN)/place/place.def
+CTS_DB ?= $(CHECK_RUN)/cts/cts.odb
+GRT_DB ?= $(CHECK_RUN)/grt/grt.odb
+FINAL_DEF ?= $(CHECK_RUN)/final/final.def
+SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+
+# six vector banks with a read and a write clock, two head banks with one
+SRAM_CLOCK_PINS := 14
+
+# committed results of the correlation, and the run they were taken from
+MARGIN_TABLE := scripts/stage_margins.tsv
+FITTED_RC := scripts/layer_rc_fitted.tcl
+
+# Each stage is timed by the flow's own tool, as the flow saw it; the signed-off layout is extracted and timed in
+# OpenROAD, as sign-off does.
+EXTRACT_RUN = openroad -no_splash -no_init -exit
+stage_timing = mkdir -p $(@D) && KIT=$(CHECK_KIT) LAYER_RC=$(CHECK_LAYER_RC) SDC=$(CHECK_SDC) DESIGN=$(2) TOP=$(TOP) \
+  PARASITICS=$(3) CLOCKS=$(4) OUT=$(@D) THREADS=$(CHECK_THREADS) $(1) scripts/stage_timing.tcl > $(@D)/timing.log 2>&1 \
+  || { tail -20 $(@D)/timing.log; exit 1; }; test -f $@ && grep '^stage_timing:' $(@D)/timing.log
+TIMING_SCRIPTS := scripts/stage_timing.tcl scripts/load_design.tcl
+
+$(CHECK_OUT)/synthesis/done: $(SYNTH_NETLIST) $(TIMING_SCRIPTS)
+	$(call stage_timing,$(PNR_RUN),$<,repaired,ideal)
+
+$(CHECK_OUT)/placement/done: $(PLACE_DB) $(TIMING_SCRIPTS)
+	$(call stage_timing,$(PNR_RUN),$<,placement,ideal)
+
+$(CHECK_OUT)/clock_tree/done: $(CTS_DB) $(TIMING_SCRIPTS)
+	$(call stage_timing,$(PNR_RUN),$<,placement,propagated)
+
+$(CHECK_OUT)/global_route/done: $(GRT_DB) $(TIMING_SCRIPTS)
+	$(call stage_timing,$(PNR_RUN),$<,global_route,propagated)
+
+$(CHECK_OUT)/final/done: $(FINAL_DEF) $(TIMING_SCRIPTS)
+	$(call stage_timing,$(EXTRACT_RUN),$<,extract,propagated)
+
+STAGE_TIMING := $(foreach stage,synthesis placement clock_tree global_route,$(stage)=$(CHECK_OUT)/$(stage))
+
+.PHONY: check-insertion check-outline check-slvt check-key-latency check-rc check-margins fit-rc measure-margins \
+  check-insertion-bad check-outline-bad check-slvt-bad check-key-latency-bad check-rc-bad check-margins-bad
+
+# core clock insertion delay at SS, on the extracted final layout
+check-insertion: $(CHECK_OUT)/final/done
+	python3 scripts/check_targets.py insertion --design $(FINAL_DEF) --parasitics $(CHECK_OUT)/final/nets.spef \
+	  --kit $(CHECK_KIT) --layer-rc $(CHECK_LAYER_RC) --sdc $(CHECK_SDC) --out $(CHECK_OUT)/insertion \
+	  --threads $(CHECK_THREADS) --sram-pins $(SRAM_CLOCK_PINS)
+
+# rectangle of 1.3 to 1 and the starting utilization, and the same die at the end
+check-outline:
+	python3 scripts/check_targets.py outline --floorplan $(FLOORPLAN_START_DEF) --later $(FINAL_DEF)
+
+check-slvt:
+	python3 scripts/check_targets.py slvt $(PLACE_CHECK_DEF) $(FINAL_DEF)
+
+check-key-latency:
+	python3 scripts/check_targets.py key-latency --report $(SIGNOFF_REPORT)
+
+# global-route slack and capacitance against extraction
+check-rc: $(CHECK_OUT)/global_route/done $(CHECK_OUT)/final/done
+	python3 scripts/fit_rc.py check --estimate $(CHECK_OUT)/global_route --extracted $(CHECK_OUT)/final
+
+# slack lost from each stage to sign-off, against the committed margins
+check-margins: $(foreach stage,synthesis placement clock_tree global_route final,$(CHECK_OUT)/$(stage)/done)
+	python3 scripts/stage_margins.py check --margins $(MARGIN_TABLE) --signoff $(CHECK_OUT)/final --stage $(STAGE_TIMING)
+
+# the two results, written from a routed run for committing
+fit-rc: $(CHECK_OUT)/global_route/done $(CHECK_OUT)/final/done
+	python3 scripts/fit_rc.py fit --estimate $(CHECK_OUT)/global_route --extracted $(CHECK_OUT)/final \
+	  --start $(CHECK_LAYER_RC) --run $(CHECK_RUN) --out $(FITTED_RC)
+
+measure-margins: $(foreach stage,synthesis placement clock_tree global_route final,$(CHECK_OUT)/$(stage)/done)
+	python3 scripts/stage_margins.py measure --signoff $(CHECK_OUT)/final --stage $(STAGE_TIMING) \
+	  --run $(CHECK_RUN) --table $(MARGIN_TABLE)
+
+# each check must fail on its bad input
+expect_fail = status=0; $(1) > $(2) 2>&1 || status=$$?; grep -E '^FAIL|passed,' $(2); \
+  test $$status -ne 0 && grep -q '^FAIL $(3)' $(2) && echo "$@: the check fails as it must"
+
+check-insertion-bad:
+	@mkdir -p build/checks
+	@$(call expect_fail,python3 scripts/check_targets.py insertion --sinks tests/cases/insertion_late_sram.tsv \
+	  --sram-pins $(SRAM_CLOCK_PINS),build/checks/insertion_late_sram.log,insertion:limit)
+
+check-outline-bad:
+	@mkdir -p build/checks
+	@$(call expect_fail,python3 scripts/check_targets.py outline --floorplan tests/cases/outline_l_shaped.def,\
+	  build/checks/outline_l_shaped.log,start:rectangle)
+
+check-slvt-bad:
+	@mkdir -p build/checks
+	@$(call expect_fail,python3 scripts/check_targets.py slvt tests/cases/slvt_heavy.def,\
+	  build/checks/slvt_heavy.log,slvt_heavy:slvt)
+
+check-key-latency-bad:
+	@mkdir -p build/checks
+	@$(call expect_fail,python3 scripts/check_targets.py key-latency --report tests/cases/key_latency_8.json,\
+	  build/checks/key_latency_8.log,key_latency:limit)
+
+check-rc-bad:
+	@mkdir -p build/checks
+	@$(call expect_fail,python3 scripts/fit_rc.py check --estimate tests/cases/correlation_far/global_route \
+	  --extracted tests/cases/correlation_far/extracted,build/checks/correlation_far.log,correlation:slack)
+
+MARGIN_CASE := tests/cases/stage_margins_exceeded
+check-margins-bad:
+	@mkdir -p build/checks
+	@$(call expect_fail,python3 scripts/stage_margins.py check --margins $(MARGIN_CASE)/margins.tsv \
+	  --signoff $(MARGIN_CASE)/signoff.tsv \
+	  --stage $(foreach stage,synthesis placement clock_tree global_route,$(stage)=$(MARGIN_CASE)/$(stage).tsv),\
+	  build/checks/stage_margins_exceeded.log,margins:placement)
+
+own-checks: check-insertion check-outline check-slvt check-key-latency check-rc check-margins \
+  check-insertion-bad check-outline-bad check-slvt-bad check-key-latency-bad check-rc-bad check-margins-bad

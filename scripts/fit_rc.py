@@ -1,0 +1,309 @@
+#!/usr/bin/env python3
+"""Per-layer R and C for the estimates before extraction, fitted to OpenRCX extraction of a routed run, and the
+correlation of global-route timing and capacitance with extraction."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+import numpy
+
+CAP_UNITS_FF = {"FF": 1.0, "PF": 1e3}
+RES_UNITS_KOHM = {"OHM": 1e-3, "KOHM": 1.0}
+# a layer is fitted when it carries at least this share of the routed length; the rest keep their starting values
+FIT_SHARE = 0.01
+WORST_COUNT = 1000
+SLACK_LIMIT_PS = 25.0
+CAP_LIMIT_PCT = 5.0
+
+
+class Results:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, ok, name, detail):
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def timing_folder(path):
+    path = Path(path)
+    if not (path / "done").is_file():
+        raise FileNotFoundError(f"{path} holds no finished timing run")
+    return path
+
+
+def read_spef(path):
+    """Wire capacitance (fF) and summed resistance (kohm) of each net."""
+    names = {}
+    nets = {}
+    cap_scale = res_scale = None
+    section = None
+    net = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            head = words[0]
+            if head == "*C_UNIT":
+                cap_scale = float(words[1]) * CAP_UNITS_FF[words[2].upper()]
+            elif head == "*R_UNIT":
+                res_scale = float(words[1]) * RES_UNITS_KOHM[words[2].upper()]
+            elif head == "*NAME_MAP":
+                section = "names"
+            elif head == "*PORTS":
+                section = None
+            elif section == "names" and head.startswith("*") and len(words) == 2:
+                names[head] = plain(words[1])
+            elif head == "*D_NET":
+                if cap_scale is None or res_scale is None:
+                    raise ValueError(f"{path}: no units ahead of the first net")
+                net = plain(names.get(words[1], words[1]))
+                nets[net] = [float(words[2]) * cap_scale, 0.0]
+                section = None
+            elif head in ("*CONN", "*CAP", "*RES"):
+                section = head
+            elif head == "*END":
+                net = None
+                section = None
+            elif section == "*RES" and net is not None:
+                nets[net][1] += float(words[3]) * res_scale
+    if not nets:
+        raise ValueError(f"{path}: no nets")
+    return nets
+
+
+def read_wire_lengths(path):
+    """Length (um) of each net on each layer from report_wire_length -verbose."""
+    lengths = {}
+    layers = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.replace(",", " ").split()
+            if not words:
+                continue
+            if layers is None:
+                layers = [w[:-3] for w in words if w.endswith("_wl") and w != "total_wl"]
+                if not layers:
+                    raise ValueError(f"{path}: no layer columns in {line.strip()!r}")
+                continue
+            if words[0] not in ("grt:", "drt:"):
+                raise ValueError(f"{path}: unparsed line {line.strip()!r}")
+            values = [float(w) for w in words[5:]]
+            if len(values) == len(layers):
+                per_layer = values
+            elif len(values) == 2 * len(layers) - 1:
+                # some versions follow each layer's length with its via count
+                per_layer = values[0::2]
+            else:
+                raise ValueError(f"{path}: unparsed line {line.strip()!r}")
+            lengths[plain(words[1])] = dict(zip(layers, per_layer))
+    if not lengths:
+        raise ValueError(f"{path}: no nets")
+    return lengths
+
+
+def read_layer_rc(path):
+    values = {}
+    other = []
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*set_layer_rc\s+-layer\s+(\S+)\s+(.*)$", line)
+        if match:
+            entry = {}
+            for key in ("resistance", "capacitance"):
+                found = re.search(rf"-{key}\s+(\S+)", match.group(2))
+                if found:
+                    entry[key] = float(found.group(1))
+            values[match.group(1)] = entry
+        elif re.match(r"\s*set_layer_rc\s+-via", line):
+            other.append(line.strip())
+    if not values:
+        raise ValueError(f"{path} sets no layer values")
+    return values, other
+
+
+def read_endpoints(folder):
+    slacks = {}
+    with open(folder / "endpoints.tsv") as handle:
+        if handle.readline().rstrip("\n") != "endpoint\tslack_ps":
+            raise ValueError(f"{folder}: not an endpoint table")
+        for number, line in enumerate(handle, start=2):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                slacks[fields[0]] = float(fields[1])
+            except (IndexError, ValueError):
+                raise ValueError(f"{folder}/endpoints.tsv:{number}: unparsed line {line.strip()!r}") from None
+    return slacks
+
+
+# fit
+
+def solve(matrix, target, layers, start, held):
+    """Least squares over the layers not held, holding any that comes out negative at its starting value."""
+    free = [layer for layer in layers if layer not in held]
+    held = set(held)
+    while free:
+        columns = [layers.index(layer) for layer in free]
+        rest = target - sum(matrix[:, layers.index(layer)] * start[layer] for layer in held)
+        solution, *_ = numpy.linalg.lstsq(matrix[:, columns], rest, rcond=None)
+        negative = [layer for layer, value in zip(free, solution) if value <= 0]
+        if not negative:
+            return dict(zip(free, solution))
+        held |= set(negative)
+        free = [layer for layer in free if layer not in negative]
+    return {}
+
+
+def fit(args, results):
+    estimate = timing_folder(args.estimate)
+    extracted = timing_folder(args.extracted)
+    lengths = read_wire_lengths(estimate / "wire_length.csv")
+    estimated = read_spef(estimate / "nets.spef")
+    actual = read_spef(extracted / "nets.spef")
+    start, vias = read_layer_rc(args.start)
+
+    nets = sorted(n for n in lengths.keys() & estimated.keys() & actual.keys() if sum(lengths[n].values()) > 0)
+    if len(nets) < 0.9 * len(actual):
+        raise ValueError(f"only {len(nets)} of {len(actual)} extracted nets have a global route")
+    layers = [layer for layer in start if any(layer in lengths[n] for n in nets[:1])]
+    matrix = numpy.array([[lengths[n].get(layer, 0.0) for layer in layers] for n in nets])
+    totals = matrix.sum(axis=0)
+    share = totals / totals.sum()
+    held = [layer for layer, part in zip(layers, share) if part < FIT_SHARE]
+
+    # The estimate measures its own lengths, which differ from the report's, so each net's estimated capacitance is
+    # split over the layers in proportion to the starting values times the reported lengths, and a scale for each
+    # layer is fitted to the extracted wire capacitance.
+    start_c = numpy.array([start[layer].get("capacitance", 0.0) for layer in layers])
+    start_r = numpy.array([start[layer]["resistance"] for layer in layers])
+    by_layer_c = matrix * start_c
+    stretch = numpy.array([estimated[n][0] for n in nets]) / numpy.maximum(by_layer_c.sum(axis=1), 1e-12)
+    estimate_c = by_layer_c * stretch[:, None]
+    capacitance = numpy.array([actual[n][0] for n in nets])
+    ones = {layer: 1.0 for layer in layers}
+    scale_c = solve(estimate_c, capacitance, layers, ones, held)
+
+    # resistance likewise, after the estimate's own via share is taken off both sides
+    estimate_r = matrix * start_r * stretch[:, None]
+    via_r = numpy.maximum(numpy.array([estimated[n][1] for n in nets]) - estimate_r.sum(axis=1), 0.0)
+    resistance = numpy.array([actual[n][1] for n in nets]) - via_r
+    scale_r = solve(estimate_r, resistance, layers, ones, held)
+
+    values = {}
+    for layer in start:
+        entry = dict(start[layer])
+        if layer in scale_c and "capacitance" in entry:
+            entry["capacitance"] = entry["capacitance"] * float(scale_c[layer])
+        if layer in scale_r:
+            entry["resistance"] = entry["resistance"] * float(scale_r[layer])
+        values[layer] = entry
+
+    after_c = estimate_c @ numpy.array([scale_c.get(layer, 1.0) for layer in layers])
+    after_r = estimate_r @ numpy.array([scale_r.get(layer, 1.0) for layer in layers]) + via_r
+    print(f"fit_rc: {len(nets)} nets, wire capacitance {capacitance.sum() / 1e3:.2f} pF extracted, "
+          f"{estimate_c.sum() / 1e3:.2f} pF estimated with the starting values, {after_c.sum() / 1e3:.2f} pF fitted")
+    print(f"fit_rc: resistance {sum(actual[n][1] for n in nets):.0f} kohm extracted, "
+          f"{sum(estimated[n][1] for n in nets):.0f} estimated, {after_r.sum():.0f} fitted")
+    print("layer  share   r start  r fitted   c start  c fitted  (kohm/um, fF/um)")
+    for layer, part in zip(layers, share):
+        print(f"{layer:5} {100 * part:5.1f}%  {start[layer].get('resistance', 0):8.5f}  "
+              f"{values[layer].get('resistance', 0):8.5f}  {start[layer].get('capacitance', 0):8.5f}  "
+              f"{values[layer].get('capacitance', 0):8.5f}")
+
+    # the estimate before placement routes nothing, so it takes the layers' mean weighted by routed length
+    signal_layers = [layer for layer, part in zip(layers, share) if part >= FIT_SHARE]
+    weights = {layer: totals[layers.index(layer)] for layer in signal_layers}
+    mean = {key: sum(values[layer][key] * weight for layer, weight in weights.items()) / sum(weights.values())
+            for key in ("resistance", "capacitance")}
+
+    lines = [f"# generated by scripts/fit_rc.py from {args.run}: OpenRCX extraction of the routed layout against",
+             f"# its global route, {len(nets)} nets; layers under {100 * FIT_SHARE:.0f}% of the length keep the kit's"
+             " values", ""]
+    for layer, entry in values.items():
+        words = [f"set_layer_rc -layer {layer}"]
+        for key in ("resistance", "capacitance"):
+            if key in entry:
+                words.append(f"-{key} {entry[key]:.6g}")
+        lines.append(" ".join(words))
+    lines += vias
+    lines.append(f"set_wire_rc -signal -resistance {mean['resistance']:.6g} -capacitance {mean['capacitance']:.6g}")
+    lines.append(f"set_wire_rc -clock -layer {args.clock_layer}")
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    results.check(True, "fit:written", f"{args.out}")
+
+
+# correlation
+
+def correlate(args, results):
+    estimate = timing_folder(args.estimate)
+    extracted = timing_folder(args.extracted)
+
+    # the worst endpoints at either, so that an estimate that hides a failing path fails too
+    early = read_endpoints(estimate)
+    late = read_endpoints(extracted)
+    common = early.keys() & late.keys()
+    if len(common) < 0.95 * len(late):
+        raise ValueError(f"only {len(common)} of {len(late)} extracted endpoints are timed at global route")
+    worst = set(sorted(common, key=late.get)[:args.worst]) | set(sorted(common, key=early.get)[:args.worst])
+    differences = {name: early[name] - late[name] for name in worst}
+    far = sorted((n for n, d in differences.items() if abs(d) > args.slack_ps), key=lambda n: -abs(differences[n]))
+    spread = sorted(differences.values())
+    results.check(not far, "correlation:slack",
+                  f"{len(worst)} endpoints (the {args.worst} worst at either), global route minus extracted "
+                  f"{spread[0]:+.1f} to {spread[-1]:+.1f} ps, mean {sum(spread) / len(spread):+.1f}, limit "
+                  f"{args.slack_ps:.0f} ps" + (f"; {len(far)} over, worst " + ", ".join(
+                      f"{n} {differences[n]:+.1f}" for n in far[:3]) if far else ""))
+
+    estimated = read_spef(estimate / "nets.spef")
+    actual = read_spef(extracted / "nets.spef")
+    nets = estimated.keys() & actual.keys()
+    if len(nets) < 0.95 * len(actual):
+        raise ValueError(f"only {len(nets)} of {len(actual)} extracted nets are estimated at global route")
+    total_estimate = sum(estimated[n][0] for n in nets)
+    total_actual = sum(actual[n][0] for n in nets)
+    error = 100.0 * (total_estimate - total_actual) / total_actual
+    results.check(abs(error) <= args.cap_pct, "correlation:capacitance",
+                  f"{len(nets)} nets, {total_estimate / 1e3:.2f} pF at global route against {total_actual / 1e3:.2f} "
+                  f"pF extracted, {error:+.2f}%, limit {args.cap_pct:.0f}%")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    command = commands.add_parser("fit", help="fit the layer values and write them as Tcl")
+    command.add_argument("--estimate", required=True, help="timing folder of the global route of the routed layout")
+    command.add_argument("--extracted", required=True, help="timing folder of the extracted routed layout")
+    command.add_argument("--start", required=True, help="the layer values that the run used")
+    command.add_argument("--run", required=True, help="the run's name, for the file's heading")
+    command.add_argument("--clock-layer", default="M5")
+    command.add_argument("--out", required=True)
+    command = commands.add_parser("check", help="global-route slack and capacitance against extraction")
+    command.add_argument("--estimate", required=True, help="timing folder of the global-route stage")
+    command.add_argument("--extracted", required=True, help="timing folder of the extracted final layout")
+    command.add_argument("--worst", type=int, default=WORST_COUNT)
+    command.add_argument("--slack-ps", type=float, default=SLACK_LIMIT_PS)
+    command.add_argument("--cap-pct", type=float, default=CAP_LIMIT_PCT)
+    args = parser.parse_args()
+
+    results = Results()
+    try:
+        {"fit": fit, "check": correlate}[args.command](args, results)
+    except Exception as error:  # a check that cannot run fails
+        results.check(False, f"{args.command}:run", f"{type(error).__name__}: {error}")
+    print(f"{results.passed} passed, {results.failed} failed")
+    return 0 if results.failed == 0 and results.passed > 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
