@@ -32,20 +32,49 @@ Signal      Domain                  Meaning
 =========== ======================= ==============================================
 
 Each reset passes a two-flop synchronizer in its own domain and then acts
-synchronously. Let edge E be the first rising edge of ``clk`` at which
-``rst_n`` is sampled low. The synchronizer output is seen at edge E + 2, which
-clears the ``ready`` registers, and one register later the rest of the logic
-takes its reset at edge E + 3. The core domain is in reset from edge E + 3 up
-to and including the edge at which the logic sees the reset released, and
-every ``ready`` is low at each edge from E + 3 on while the domain is in
-reset. Transfers taken at edges E to E + 2 are discarded with the rest of the
-state. On release, let edge R be the first edge at which ``rst_n`` is sampled
-high: the logic runs from edge R + 3, and a ``ready`` is first high in the
-cycle after edge R + 2. In the ``pclk`` domain the logic takes its reset
-at edge E + 2 of ``pclk``, where E is the first edge at which ``presetn`` is
-sampled low. No port accepts a transfer while the logic behind it is in reset,
-and APB transfers are answered with an error while the ``clk`` domain is in
-reset, as described below.
+synchronously. A reset pulse that stays low for at least one full period of its
+clock, with the clock running, is always taken, because it is sampled low at
+one rising edge or more. A shorter pulse may be missed. No port accepts a
+transfer while the logic behind it is in reset.
+
+Core reset. Let edge E be the first rising edge of ``clk`` at which ``rst_n``
+is sampled low, and edge R the first edge after it at which ``rst_n`` is
+sampled high. The ``ready`` registers are cleared by the synchronizer output,
+one register ahead of the rest of the logic.
+
+=============== ===============================================================
+``clk`` edge    Core domain
+=============== ===============================================================
+E to E + 2      parser beats, key requests and write-backs can still be taken,
+                and they are discarded at E + 3 with the rest of the state
+E + 2           ``prs_ready``, ``key_req_ready`` and ``wb_ready`` are cleared,
+                so no transfer is taken at edges E + 3 to R + 2
+E + 3           the logic takes its reset, and ``dp_valid`` and ``key_valid``
+                are cleared whatever ``dp_ready`` is
+E + 3 to R + 2  the logic is in reset
+R + 2           the ``ready`` registers load again
+R + 3           the logic runs, and a ``ready`` may be high at this edge, so a
+                transfer can be taken there
+=============== ===============================================================
+
+A deparse beat offered at edge E + 3 is taken if ``dp_ready`` is high at that
+edge and is withdrawn otherwise, so the hold rule does not apply at E + 3. A
+packet of which some beats have been sent ends without ``dp_last``, and the
+first packet after the reset starts with ``dp_first``. A key whose
+``key_valid`` is high in the cycle before edge E + 3 (its request accepted at
+edge E - 3) still leaves, and the keys of requests accepted at E - 2 or later
+are never sent.
+
+APB reset. Let edges E and R of ``pclk`` be the first edge at which
+``presetn`` is sampled low and the first edge after it at which it is sampled
+high. The APB slave is in reset at edges E + 2 to R + 1 and runs from edge
+R + 2. ``apb_pready`` is low from edge E + 2 to edge R + 2, so no transfer
+completes at edges E + 3 to R + 2. The first access served after the reset is
+the first one whose access phase is under way at edge R + 2 or later. The
+slave takes it at the first such edge at which the acknowledge of any earlier
+request has been seen low, and samples ``apb_pwrite``, ``apb_paddr`` and
+``apb_pwdata`` at that edge. When a ``presetn`` pulse is missed while the APB
+master abandons a transfer, the outcome is outside this specification.
 
 A reset of one domain alone:
 
@@ -64,7 +93,8 @@ Handshakes
 Every ``valid``/``ready`` pair follows one rule. A transfer happens on a rising
 edge of ``clk`` at which both are high. ``valid`` never waits for ``ready``,
 and the payload is held while ``valid`` is high and ``ready`` is low. Every
-``ready`` the block drives comes from a register.
+``ready`` the block drives comes from a register. The one exception is edge
+E + 3 of a core reset, at which ``dp_valid`` falls as described above.
 
 Ports
 -----
@@ -144,9 +174,10 @@ ceil(bytes / 64) beats, or in one beat when it is 0 bytes. Every packet starts
 on a new beat. Every beat but the last carries 64 bytes. ``dp_data`` bytes at
 and above ``dp_bytes`` are zero. ``dp_bytes`` is 0 only on the single beat of
 an empty packet, which has both ``dp_first`` and ``dp_last`` set. The outputs
-are held while ``dp_valid`` is high and ``dp_ready`` is low. While
-``dp_valid`` is low, ``dp_data``, ``dp_first``, ``dp_last`` and ``dp_bytes``
-hold the last beat, and are zero before the first beat after a reset.
+are held while ``dp_valid`` is high and ``dp_ready`` is low, except at edge
+E + 3 of a core reset. While ``dp_valid`` is low, ``dp_data``, ``dp_first``,
+``dp_last`` and ``dp_bytes`` hold the last beat, and are zero before the first
+beat after a reset.
 
 Packet life
 -----------
@@ -224,15 +255,24 @@ p is the profile, 0 to 15. Mask bits N to 31 read zero and ignore writes. A
 counter increments by one for each event and stops at 0xFFFF. A write that
 clears a counter in the cycle of an event leaves it at zero.
 
-APB transfers. The slave follows the APB protocol with wait states. In the
-access phase it passes the request to the ``clk`` domain by a four-phase
-request and acknowledge handshake, holding the address and data, and asserts
-``apb_pready`` for one cycle when the acknowledge returns, with ``apb_prdata``
-and ``apb_pslverr``. A table register changes at one ``clk`` edge. A transfer
-is answered with ``apb_pslverr`` high and no effect while the ``clk`` domain is
-in reset, and also when its request was already pending as the ``clk`` domain
-left reset. A new request is raised only after the previous acknowledge has
-been seen low, so every transfer completes on its own acknowledge.
+APB transfers. The slave follows the APB protocol with wait states. It takes
+an access at a ``pclk`` edge in the access phase, sampling ``apb_pwrite``,
+``apb_paddr`` and ``apb_pwdata`` there, and raises a request to the ``clk``
+domain. The request and its acknowledge form a four-phase handshake, with the
+address and data held, and the slave asserts ``apb_pready`` for one cycle when
+the acknowledge returns, with ``apb_prdata`` and ``apb_pslverr``. A table
+register changes at one ``clk`` edge. A new request is raised only after the
+previous acknowledge has been seen low, so every transfer completes on its own
+acknowledge.
+
+The ``clk`` logic sees a request at the second ``clk`` edge after the slave
+raises it, or at the third when the first synchronizer flop samples the
+request as it changes. With E and R the edges of a core reset, a request that
+the ``clk`` logic sees at edges E + 3 to R + 3 (in reset, or at the first edge
+after it) is answered with ``apb_pslverr`` high, read data zero and no effect.
+A request seen at E + 2 or earlier, or at R + 4 or later, is served normally.
+A request raised in the ``clk`` cycle that ends at edge E, or in the one that
+ends at edge R + 1, can therefore get either outcome.
 
 Where requests meet
 -------------------
