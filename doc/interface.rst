@@ -13,7 +13,7 @@ Item                                  N = 24       N = 28       N = 32
 ===================================== ============ ============ ============
 ``prs_data`` lanes used on beats 0, 1 0 to 11      0 to 13      0 to 15
 lanes and ``prs_enable`` bits ignored 12 to 15     14, 15       none
-key selects that read zero            24 to 31     28 to 31     none
+key selects that give a zero key slot 24 to 31     28 to 31     none
 ``wb_index`` values ignored           24 to 31     28 to 31     none
 mask bits that read zero              24 to 31     28 to 31     none
 ===================================== ============ ============ ============
@@ -79,10 +79,10 @@ master abandons a transfer, the outcome is outside this specification.
 A reset of one domain alone:
 
 * ``rst_n`` clears the slots, the queues, the error counters and the tables.
-  The tables return to their pass-through values: every profile mask is all
-  ones and key slot k of every profile selects container k. Slot numbers
-  issued before the reset mean nothing after it, so the stages must reset their
-  key and write-back state with it.
+  The tables return to their pass-through values: every profile mask keeps
+  containers 0 to N - 1 and key slot k of every profile selects container k.
+  Slot numbers issued before the reset mean nothing after it, so the stages
+  must reset their key and write-back state with it.
 * ``presetn`` returns the APB slave to idle and abandons a transfer in flight.
   A write whose request had already crossed into the ``clk`` domain may still
   take effect. Nothing else is written.
@@ -152,10 +152,10 @@ Container c is 32 bits. Its byte k is bits 8k+7:8k.
 
 Parser beats. Lane i of ``prs_data`` is bits 32i+31:32i. On beat b (0 or 1)
 lane i carries container b * N/2 + i, written when ``prs_enable[i]`` is high and
-written as zero when it is low. Lanes N/2 to 15 and their enables are ignored
-(they must be low). On beat 2, byte i of ``prs_data`` is head byte i, and
-``prs_head_bytes`` gives the number of head bytes, 0 to 64. A value above 64 is
-taken as 64 and counted as an error.
+written as zero when it is low. Lanes N/2 to 15 and their enables change
+nothing, whatever their values. On beat 2, byte i of ``prs_data`` is head byte
+i, and ``prs_head_bytes`` gives the number of head bytes, 0 to 64. A value
+above 64 is taken as 64 and counted as an error.
 
 Key. Key slot k is bits 32k+31:32k of ``key_data``. It carries the container
 that select k of the packet's profile names, or zero when the select is N or
@@ -187,25 +187,29 @@ cycles between them. Beat 0 takes a free slot (64 slots), and the profile is
 sampled. After beat 2 the packet waits for its key.
 
 ``key_req_valid`` asks for the key of the oldest packet that waits for one, in
-the order in which their beats 2 were taken. A request is accepted only while
-at least one packet waits, because ``key_req_ready`` is low otherwise.
-``key_req_ready`` is never high in two consecutive cycles. An accepted request
-at edge t gives ``key_valid`` high for the one cycle after edge t + 5, that is
-a latency of 5 cycles, with ``key_slot`` and ``key_data``. The key uses the
-profile's selects as they are when the request is accepted. ``key_slot`` and
-``key_data`` hold the last key while ``key_valid`` is low, and are zero before
-the first key after a reset.
+the order in which their beats 2 were taken. A packet waits for its key from
+the edge at which its beat 2 is taken to the edge at which its request is
+accepted. ``key_req_ready`` is low in the cycle after each accepted request and
+while no packet waits, and it is never high in two consecutive cycles. A
+request accepted at edge t gives ``key_valid`` high for the one cycle after
+edge t + 5, that is a latency of 5 cycles, with ``key_slot`` and ``key_data``,
+unless a core reset clears it first. ``key_slot`` and ``key_data`` hold the
+last key while ``key_valid`` is low, and are zero before the first key after a
+reset.
 
 After its key the packet waits for exactly one write-back beat, whose
-``wb_slot`` names it. ``wb_enable`` may be zero. A write-back to a slot that is
-not waiting for one is accepted, dropped and counted as an error.
+``wb_slot`` names it. The slot waits for it from edge t + 6, the edge after
+``key_valid`` rises for the slot, so a write-back counts only when it is
+accepted at that edge or later. ``wb_enable`` may be zero. A write-back to a
+slot that is not waiting for one, such as one accepted before edge t + 6, is
+accepted at the port, dropped and counted in ``ERR_WB``, and leaves the packet
+in that slot as it was.
 
 After its write-back the packet waits for the deparser. Packets are deparsed in
 the order in which their write-back beats were accepted, which may differ from
-key order. The deparser uses the profile mask as it is when the packet's
-deparse starts, after all write-back writes of that packet have landed. The
-slot is free again once the deparser has read it. ``prs_ready`` is low while
-no slot is free and a beat 0 could not be taken.
+key order. The deparser reads the vector after all write-back writes of the
+packet have landed. The slot is free again once the deparser has read it.
+``prs_ready`` is low while no slot is free and a beat 0 could not be taken.
 
 Sustained rate: with key requests and write-backs answered promptly, the block
 deparses one packet every four cycles.
@@ -222,7 +226,7 @@ beat 1 or 2 out of order                beat dropped, packet in progress abandon
 write-back to a slot not waiting        beat accepted and dropped                                      ``ERR_WB``
 two write-back entries, one container   the higher entry wins                                          none
 ``wb_index`` of N or more               entry ignored                                                  none
-key select of N or more                 key slot reads zero                                            none
+key select of N or more                 key slot is zero                                               none
 ======================================= ============================================================== ============
 
 A beat 1 or 2 with no packet in progress is out of order. A packet is in
@@ -240,7 +244,7 @@ effect. Reserved bits read zero and ignore writes.
 =============== ========= ====== ==============================================================
 Address         Name      Access Fields
 =============== ========= ====== ==============================================================
-0x000 + 0x20p   MASK p    RW     bit c: keep container c of profile p; reset all ones
+0x000 + 0x20p   MASK p    RW     bit c: keep container c of profile p; reset bits 0 to N-1 set
 0x004 + 0x20p   SEL0 p    RW     bits 8j+4:8j: select of key slot j (j = 0 to 3); reset j
 0x008 + 0x20p   SEL1 p    RW     bits 8j+4:8j: select of key slot 4 + j; reset 4 + j
 0x00C + 0x20p   SEL2 p    RW     bits 8j+4:8j: select of key slot 8 + j; reset 8 + j
@@ -251,9 +255,11 @@ Address         Name      Access Fields
 0x20C           ERR_WB    RW     bits 15:0: saturating count; any write clears
 =============== ========= ====== ==============================================================
 
-p is the profile, 0 to 15. Mask bits N to 31 read zero and ignore writes. A
-counter increments by one for each event and stops at 0xFFFF. A write that
-clears a counter in the cycle of an event leaves it at zero.
+p is the profile, 0 to 15. Mask bits N to 31 read zero and ignore writes, so
+MASK p reads 0x00FFFFFF after a reset at N = 24. Each select field stores and
+reads back all 5 bits, 0 to 31, and a select of N or more gives a key slot of
+zero. A counter increments by one for each event and stops at 0xFFFF. A write
+that clears a counter in the cycle of an event leaves it at zero.
 
 APB transfers. The slave follows the APB protocol with wait states. It takes
 an access at a ``pclk`` edge in the access phase, sampling ``apb_pwrite``,
@@ -284,8 +290,14 @@ parser and write-back writes to one bank            the parser goes first; the w
 key and deparser reads of one bank                  the key unit goes first; the deparser waits
 write-back and the deparser's read of one slot      the read starts only after the last write of that write-back
 slot release and reuse                              a freed slot can be taken by a beat 0 in the next cycle
-APB write and a packet's table read                 the packet sees the table either before or after the write; the
-                                                    order is free, and a profile changed in several writes can be seen
-                                                    half updated by a packet in flight
+APB write and a packet's table read                 the order is free. The packet's key and its deparse each see a
+                                                    table register either before or after the write, and a profile
+                                                    changed in several writes can be seen half updated by a packet in
+                                                    flight. A packet whose beat 0 is taken after the write's
+                                                    ``apb_pready`` sees the write.
+write-back and the key of one slot                  a write-back accepted for the slot before edge t + 6 (the key
+                                                    request accepted at t) is dropped and counted in ``ERR_WB``. From
+                                                    t + 6 on it is the packet's write-back, and no write-back reaches
+                                                    the key.
 two write-back entries naming one container         the higher entry wins
 =================================================== ==================================================================
