@@ -149,8 +149,10 @@ Cycle   Step
 The latency is 5 cycles against the specification's 7. The two spare cycles
 are kept for a register stage that the crossbar wiring or the bank address
 fan-out may need after placement. One key holds the read ports for two
-cycles, and ``key_req_ready`` is low in the cycle after each accepted request,
-and keys do not queue inside the block. All keys have the same latency.
+cycles, so ``key_req_ready`` is low in the cycle after each accepted request
+and while no packet waits, and it is never high in two consecutive cycles.
+Keys therefore do not queue inside the block, and all keys have the same
+latency.
 
 The crossbar is 16 select multiplexers, one per key slot, as in the switchbox
 of a fully connected crossbar interconnect (A Flexible Datapath Interconnect
@@ -177,11 +179,10 @@ Deparser
 --------
 
 The deparse fetch takes the oldest packet of the deparse queue, reads its two
-vector words and its head bytes, reads the profile mask at that moment, and
-passes the record (vector, mask, head bytes, head byte count) to the deparser.
-The slot is freed once the record is read. The deparser takes a record at
-least once in three cycles while ``dp_ready`` is high and does not limit the
-sustained rate.
+vector words, its head bytes and its profile mask, and passes the record
+(vector, mask, head bytes, head byte count) to the deparser. The slot is freed
+once the record is read. The deparser takes a record at least once in three
+cycles while ``dp_ready`` is high and does not limit the sustained rate.
 
 The kept containers are compacted by a five-stage shift network. Each
 container moves down by the number of dropped containers below it, a prefix
@@ -203,7 +204,9 @@ free             reset, or the slot is read     beat 0 of a packet
                  by the deparse fetch
 parsing          beat 0                         beat 2, or abandonment
 waiting for key  beat 2                         accepted key request
-waiting for      key request                    accepted write-back to the slot
+keyed            accepted key request (edge t)  edge t + 6, the edge after
+                                                ``key_valid`` rises
+waiting for      edge t + 6                     accepted write-back to the slot
 write-back
 waiting for      last bank write of the         read by the deparse fetch
 deparse          write-back
@@ -215,16 +218,18 @@ order. The order in which free slots are taken is not specified, and the
 reference model and the testbench learn each slot number from ``key_slot``.
 A beat 0 always starts a new packet. If a packet is still in progress, it is
 abandoned and its slot is reused. A lost beat then costs only the packet it
-belongs to (design review, R10).
+belongs to (design review, R10). A write-back for a slot that is keyed but not
+yet waiting is dropped and counted in ``ERR_WB``, so no write-back meets the
+key's reads of the slot.
 
 Resets
 ------
 
 Each reset passes a two-flop synchronizer (``phv_reset_sync``) in its own
 domain and then acts synchronously, because the kit's scan flops have no
-asynchronous reset. The interface document defines when a domain is in reset
-and what a reset of each domain alone clears. Three rules make a reset of one
-domain alone safe.
+asynchronous reset. The interface document gives the shortest pulse that is
+always taken, the edges at which each domain is in reset, and what a reset of
+each domain alone clears. Three rules make a reset of one domain alone safe.
 
 Ready gating (design review, R9). The output of the core reset synchronizer
 clears the ``ready`` registers, and the rest of the ``clk`` logic takes the
@@ -238,14 +243,16 @@ APB handshake (design review, R4). A transfer crosses from ``pclk`` to ``clk``
 by a four-phase request and acknowledge, each through ``phv_sync``, with the
 address and data held in the ``pclk`` domain while the request is high and the
 read data held in the ``clk`` domain while the acknowledge is high. The
-acknowledge carries an error bit. The ``clk`` side answers every request. While
-its domain is in reset, and for a request that it finds already high as its
-reset ends, it answers with the error bit set and no effect, until it sees
-that request low. The ``pclk`` side ends a transfer only on an acknowledge and
-raises a new request only once the acknowledge is low. After a ``presetn``
-reset it starts as if an acknowledge were still high, until the synchronized
-acknowledge reads low. No transfer therefore completes on a stale acknowledge,
-and none waits for ever.
+acknowledge carries an error bit. The ``clk`` side answers every request, in
+reset too, because its acknowledge follows the synchronized request whatever
+the reset. A request that it sees while its logic is in reset gets the error
+bit and has no effect. So does one that it first sees at the edge after the
+reset ends, because that request rose while the reset was on. The interface
+document gives the edges. The ``pclk`` side ends a transfer only on an
+acknowledge and raises a new request only once the acknowledge is low. After a
+``presetn`` reset it starts as if an acknowledge were still high, until the
+synchronized acknowledge reads low. No transfer therefore completes on a stale
+acknowledge, and none waits for ever.
 
 Slot numbers across a core reset (design review, R8). Slot numbers issued
 before a ``rst_n`` reset mean nothing after it. The block cannot tell a late
@@ -453,11 +460,12 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 The tree must reach all sinks within 350 ps at SS so that the block balances
-with the parser and stage blocks. At N = 24 its sinks are 17,154 flops, 95
-clock gates and 14 SRAM clock pins (``rclk`` and ``wclk`` of each of the 6
-vector banks and ``clk`` of each head bank). Clock slew at register pins is at most 60 ps at the
-typical corner. The 350 ps is also the clock path on which the 5% OCV of the
-port budgets is taken.
+with the parser and stage blocks. At N = 24 its sinks are the 17,073 flops of
+the 15 ``clk`` scan chains, 95 clock gates and 14 SRAM clock pins (``rclk`` and
+``wclk`` of each of the 6 vector banks and ``clk`` of each head bank), 17,182
+in all. The 81 flops of the ``pclk`` chain are on the ``pclk`` tree. Clock slew
+at register pins is at most 60 ps at the typical corner. The 350 ps is also the
+clock path on which the 5% OCV of the port budgets is taken.
 
 IR drop
 ~~~~~~~
@@ -628,9 +636,12 @@ and 32 (``scripts/bench_sizes.sh``) with every container enabled, keyed and
 deparsed. Those runs use a copy of the RTL with another default and run
 outside sign-off, whose bench cannot override parameters. At N = 24 the
 bench writes masks and key selects over the whole range 0 to 31 and sends
-write-back indexes of 24 to 31. It drives lanes 12 to 15 with zero data and
-low enables, as the interface requires, so it does not show that the block
-ignores other values there.
+write-back indexes of 24 to 31. The interface lets lanes 12 to 15 and their
+enables carry any value, but the bench still drives them with zero data and
+low enables, so no run yet shows that the block ignores them. The bench sends
+a write-back at edge t + 7 at the earliest, t being the edge of its key
+request, so no run yet covers the first edge at which a write-back counts
+(t + 6) or an earlier one that the block drops.
 
 ================= ================================ ===========================
 Run               Result                           Where
