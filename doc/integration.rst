@@ -51,22 +51,29 @@ Resets
 
 ``rst_n`` (for ``clk``) and ``presetn`` (for ``pclk``) are active low and may
 change at any time. Each passes a two-flop synchronizer inside the block and
-then acts synchronously, two to three edges of its clock after the pin. A
-reset must be held for at least three cycles of its clock so that the
-synchronizer sees it. Either reset may be asserted alone, in the middle of
-traffic, and the interface document states what each clears.
+then acts synchronously, at the edges that the interface document gives.
+Either reset may be asserted alone, in the middle of traffic, and the
+interface document states what each clears. A pulse that stays low for at
+least one full period of its clock, with the clock running, is always taken,
+and a shorter one may be missed. The parser, the stages, the traffic manager
+and the APB master must be reset with pulses at least that long. A stage that
+takes a ``rst_n`` pulse that the block missed drops packets whose slots then
+wait for a write-back for ever. An APB master that abandons a transfer on a
+``presetn`` pulse that the block missed can have its next transfer completed
+by the old acknowledge, which is outside the specification.
 
 A ``rst_n`` reset discards every packet in the block, and slot numbers issued
-before it mean nothing after it. The stages' key and write-back state must
-therefore be reset together with ``rst_n``. A write-back for a slot from
-before the reset must not be sent afterwards, because it cannot be told from a
-write-back for a new packet that has taken the same slot and would be written
-into that packet. A write-back to a slot that is not waiting for one is
-dropped and counted in ``ERR_WB``. The parser restarts with a beat 0 (a beat 1
-or 2 with no packet in progress is dropped and counted in ``ERR_ORDER``). A
-deparse packet cut by the reset ends without ``dp_last``, and the traffic
-manager drops a packet that is followed by ``dp_first`` before its
-``dp_last``.
+before it mean nothing after it. The stages and the traffic manager are
+therefore reset with ``rst_n``. A write-back for a slot from before the reset
+must not be sent afterwards, because it cannot be told from a write-back for a
+new packet that has taken the same slot and would be written into that packet.
+A write-back to a slot that is not waiting for one is dropped and counted in
+``ERR_WB``. The parser restarts with a beat 0 (a beat 1 or 2 with no packet in
+progress is dropped and counted in ``ERR_ORDER``). The block clears
+``dp_valid`` and ``key_valid`` as its logic takes the reset, whatever
+``dp_ready`` is, so a packet partly sent ends without ``dp_last`` and the keys
+still in the key pipeline are never sent. The traffic manager drops an open packet, one
+whose ``dp_last`` it has not seen, when it resets with ``rst_n``.
 
 A ``presetn`` reset alone returns the APB slave to idle and abandons the
 transfer in flight. A write whose request had already reached the ``clk``
