@@ -18,3 +18,6 @@ bench-poppy:
 	  else verdict=FAIL; status=1; fi; \
 	  printf '%-28s %s\n' "$$name" "$$verdict"; \
 	done < tb/runs.txt; exit $$status
+
+# four-state run of the testbench for make xcheck (mk/verify.mk), which adds -f FILES and plusargs
+FOUR_STATE_RUN := poppy sim --top genoa_phv_tb --seed 1 --timescale 1ns/1ps
