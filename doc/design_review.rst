@@ -3,14 +3,15 @@ Genoa-PHV design review
 
 The plan was reviewed before design work by reviewers who had taken no part in
 it and read only the specification's requirements and the plan. They worked
-concrete cases through it and recomputed its budgets. Each fault below was
-shown by its failing case and fixed in the plan before the RTL was written.
-Model cases are the JSON files in ``tests/cases/``.
+concrete cases through it and recomputed its budgets. Model cases are the JSON
+files in ``tests/cases/``, and bench runs are named as the testbench names
+them.
 
-The plan reviewed here was for 32 containers. The block is now delivered at
-24, with 6 vector banks in three pairs and a core sized from the first
-synthesis, and that change goes through the same review. Its findings will be
-added as further rows.
+Plan for 32 containers
+----------------------
+
+Each fault below was shown by its failing case and fixed in the plan before
+the RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -136,3 +137,152 @@ added as further rows.
        empty packet.
      - Bench run: all-dropped profile with no head bytes. Model case
        ``empty_packet``.
+
+Plan changed to 24 containers
+-----------------------------
+
+The block is delivered at 24 containers, with 6 vector banks in three pairs
+and a core sized from the first synthesis, and the changed plan and interface
+were reviewed in the same way. The review found the faults below. Each was
+fixed in the specification, the interface or the integration notes, and the
+fixes describe what the RTL does. E and R are the first clock edges at which
+a reset is sampled low and then high again, and t is the edge at which a key
+request is accepted. The review also recomputed the area and pins against the
+floorplan, the port budgets, the SRAM paths, the key latency, the IR budget,
+the scan shift time and the container mapping at N = 24, and found no fault
+there.
+
+N24-9 and N24-12 are not covered by any test yet. N24-6 corrects a figure and
+changes no behaviour. Several other rows are covered only in part, as the last
+column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - N24-1
+     - A ``rst_n`` pulse while a beat waits on ``dp_ready`` low: the beat is
+       withdrawn at E + 3, against the hold rule. A key requested at E - 2
+       never comes, though only transfers from E were said to be lost.
+     - high
+     - At E + 3 ``dp_valid`` and ``key_valid`` are cleared whatever
+       ``dp_ready`` is. Keys of requests accepted from E - 2 on are never
+       sent, a packet partly sent ends without ``dp_last``, and the hold
+       rule does not apply at that edge. The traffic manager drops an open
+       packet when it resets with ``rst_n``.
+     - Bench run core_reset, in part. It checks that the key and deparse
+       outputs are clear after E + 3, but holds ``dp_ready`` high, so a
+       beat withdrawn at E + 3 is not exercised.
+   * - N24-2
+     - A write raised as the core reset ends is first seen by the ``clk``
+       logic at R + 4. The plan served it, while the interface refused a
+       request "pending" as reset ended, which no design can tie to the APB
+       side exactly.
+     - high
+     - The outcome follows the synchronized request. One seen at E + 3 to
+       R + 3 gets ``apb_pslverr`` and no effect, others are served, and one
+       raised in the ``clk`` cycle that ends at E or at R + 1 may get
+       either outcome.
+     - Bench run core_reset, in part. A request raised well inside a long
+       reset must get ``apb_pslverr``. Across the short pulses either
+       outcome is accepted, so the boundary edges are not judged.
+   * - N24-3
+     - A ``rst_n`` pulse sampled at no edge leaves the block running while
+       the stages reset. A missed ``presetn`` pulse lets the old
+       acknowledge complete the master's next transfer.
+     - medium
+     - A pulse of one full clock period or more, with the clock running, is
+       always taken, and a shorter one may be missed. The stages and the
+       APB master use at least that width, and a missed ``presetn`` with an
+       abandoned transfer is outside the specification.
+     - Bench runs core_reset and apb_reset, with pulses of 3 ``clk`` cycles
+       and 1.5 ``pclk`` periods. No run uses a pulse of exactly one period.
+   * - N24-4
+     - The core domain was in reset up to the edge at which the logic sees
+       the release (R + 3), while a ``ready`` may be high there.
+     - low
+     - The core domain is in reset at edges E + 3 to R + 2 and runs from
+       R + 3, where a ``ready`` may be high.
+     - Bench run core_reset. The readies are checked low at E + 3 to R + 2
+       with every ``valid`` held, and the beat 0 offered across the reset
+       is taken at the first edge that allows it.
+   * - N24-5
+     - ``presetn`` sampled low at ``pclk`` edge 20 alone resets the slave at
+       22 and releases it at 23, but no release edge, ``apb_pready`` rule or
+       first served access was given.
+     - low
+     - The slave is in reset at ``pclk`` edges E + 2 to R + 1 and runs from
+       R + 2, with ``apb_pready`` low in reset. The first access served is
+       the first in its access phase at R + 2 or later.
+     - Bench run apb_reset, in part. An access starts in the first ``pclk``
+       cycle after each pulse and must be served. ``apb_pready`` in reset
+       is not judged.
+   * - N24-6
+     - 15 ``clk`` chains of 1,138 or 1,139 flops hold 17,073, so the 17,154
+       ``clk`` tree sinks counted the 81 ``pclk`` flops.
+     - medium
+     - The ``clk`` tree has 17,073 flops, 95 clock gates and 14 SRAM clock
+       pins, and the ``pclk`` tree 81 flops.
+     - Document only. No clock tree has been built yet.
+   * - N24-7
+     - At N = 24, MASK 0 after reset reads 0xFFFFFFFF by "reset all ones"
+       and 0x00FFFFFF by "bits N to 31 read zero".
+     - low
+     - MASK p resets to bits 0 to N - 1 (0x00FFFFFF at N = 24), and bits N
+       to 31 read zero.
+     - Bench runs tables and core_reset, which read every mask after all
+       ones are written and after each reset. Model case
+       ``index_and_select_above_n24``.
+   * - N24-8
+     - SEL0 0 written with 0x1F1E1D1C read back as zero by the first table
+       of the interface and unchanged by its register map.
+     - low
+     - Select fields store and read back all 5 bits, 0 to 31, and a select
+       of N or more gives a key slot of zero.
+     - Bench runs tables and random, which read back random selects and
+       check keys with selects of 24 to 31. Model case
+       ``index_and_select_above_n24``.
+   * - N24-9
+     - At N = 24, lane 13 with its enable high was both ignored and not
+       allowed, and a design that writes it passes a bench that drives
+       those lanes low.
+     - low
+     - Lanes N/2 to 15 and their enables change nothing, whatever their
+       values.
+     - Not covered yet. Every run drives lanes 12 to 15 with zero data and
+       low enables.
+   * - N24-10
+     - With two packets waiting and ``key_req_valid`` low, the plan let
+       ``key_req_ready`` stay high, and the interface never two cycles in a
+       row.
+     - low
+     - One rule in both documents: low in the cycle after each accepted
+       request and while no packet waits, and never high in two
+       consecutive cycles.
+     - Every bench run. The monitor fails ``key_req_ready`` high in two
+       consecutive cycles or with no packet waiting, and back_to_back holds
+       ``key_req_valid`` high.
+   * - N24-11
+     - Key selects were read at cycle 1 of the key (plan), at acceptance
+       (interface) or either (requests-meet table), and the mask at fetch
+       or at deparse start.
+     - low
+     - The order of an APB table write and a packet's table read is stated
+       once as free, and the sentences that fixed a moment are removed.
+     - Bench runs tables and random check that packets whose beat 0
+       follows a write see it. The free order itself is not exercised,
+       because the bench rewrites a profile only while no packet uses it.
+   * - N24-12
+     - A write-back for slot s sent at t + 1 could race the key's word 1
+       read of s, and no outcome was given.
+     - low
+     - A write-back counts for a slot only from t + 6, the edge after
+       ``key_valid`` rises for it. An earlier one is dropped and counted in
+       ``ERR_WB``, a row of the requests-meet table.
+     - Not covered yet. The bench sends write-backs from t + 7 on, so
+       neither t + 6 nor an earlier one is exercised.
