@@ -200,8 +200,10 @@ column says.
        always taken, and a shorter one may be missed. The stages and the
        APB master use at least that width, and a missed ``presetn`` with an
        abandoned transfer is outside the specification.
-     - Bench runs core_reset and apb_reset, with pulses of 3 ``clk`` cycles
-       and 1.5 ``pclk`` periods. No run uses a pulse of exactly one period.
+     - Bench runs core_reset and apb_reset. ``rst_n`` pulses of 3 ``clk``
+       cycles and of half a cycle across a single edge, and ``presetn``
+       pulses of 1.5 ``pclk`` periods, must all be taken. No run uses a
+       pulse of exactly one period.
    * - N24-4
      - The core domain was in reset up to the edge at which the logic sees
        the release (R + 3), while a ``ready`` may be high there.
