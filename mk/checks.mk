@@ -14,7 +14,7 @@ PLACE_CHECK_DEF ?= $(CHECK_RUN)/place/place.def
 CTS_DB ?= $(CHECK_RUN)/cts/cts.odb
 GRT_DB ?= $(CHECK_RUN)/grt/grt.odb
 FINAL_DEF ?= $(CHECK_RUN)/final/final.def
-SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+SIGNOFF_REPORT ?= $(or $(SIGNOFF_OUT),build/signoff_$(notdir $(CHECK_RUN)))/report.json
 
 # six vector banks with a read and a write clock, two head banks with one
 SRAM_CLOCK_PINS := 14

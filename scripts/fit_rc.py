@@ -42,6 +42,17 @@ def timing_folder(path):
     return path
 
 
+def database_time(folder):
+    fields = (folder / "done").read_text().split("\t")
+    return (fields[0], int(fields[1])) if len(fields) >= 4 else None
+
+
+def require_one_run(estimate, extracted):
+    early, late = database_time(estimate), database_time(extracted)
+    if early and late and early[1] > late[1]:
+        raise ValueError(f"not one run: {early[0]} was written after {late[0]}")
+
+
 def read_spef(path):
     """Wire capacitance (fF) and summed resistance (kohm) of each net."""
     names = {}
@@ -167,6 +178,7 @@ def solve(matrix, target, layers, start, held):
 def fit(args, results):
     estimate = timing_folder(args.estimate)
     extracted = timing_folder(args.extracted)
+    require_one_run(estimate, extracted)
     lengths = read_wire_lengths(estimate / "wire_length.csv")
     estimated = read_spef(estimate / "nets.spef")
     actual = read_spef(extracted / "nets.spef")
@@ -248,6 +260,7 @@ def fit(args, results):
 def correlate(args, results):
     estimate = timing_folder(args.estimate)
     extracted = timing_folder(args.extracted)
+    require_one_run(estimate, extracted)
 
     # the worst endpoints at either, so that an estimate that hides a failing path fails too
     early = read_endpoints(estimate)

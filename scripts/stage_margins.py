@@ -50,6 +50,25 @@ def read_endpoints(path):
     return slacks
 
 
+def database_time(path):
+    """When the timed database was written, from a timing folder; None for a bare table."""
+    done = Path(path) / "done"
+    if not done.is_file():
+        return None
+    fields = done.read_text().split("\t")
+    return (fields[0], int(fields[1])) if len(fields) >= 4 else None
+
+
+def require_one_run(stages, signoff):
+    """Each stage's database must be older than the next one's, or the margins mix runs."""
+    order = [(name, database_time(path)) for name, path in sorted(stages.items(), key=lambda i: STAGES.index(i[0]))]
+    order.append(("sign-off", database_time(signoff)))
+    timed = [(name, stamp) for name, stamp in order if stamp is not None]
+    for (first, (first_path, first_time)), (second, (second_path, second_time)) in zip(timed, timed[1:]):
+        if first_time > second_time:
+            raise ValueError(f"not one run: {first_path} ({first}) was written after {second_path} ({second})")
+
+
 def percentile(values, fraction):
     ordered = sorted(values)
     return ordered[min(len(ordered) - 1, int(math.ceil(fraction * len(ordered))) - 1)]
@@ -96,6 +115,7 @@ def read_margins(path):
 
 def measure(args, results):
     signoff = read_endpoints(args.signoff)
+    require_one_run(parse_stages(args.stage), args.signoff)
     rows = []
     for name, path in sorted(parse_stages(args.stage).items(), key=lambda item: STAGES.index(item[0])):
         moved = losses(read_endpoints(path), signoff)
@@ -131,6 +151,7 @@ def check(args, results):
     margins = read_margins(args.margins)
     signoff = read_endpoints(args.signoff)
     stages = parse_stages(args.stage)
+    require_one_run(stages, args.signoff)
     missing = [f"{name}:{kind}" for name in STAGES for kind in CLASSES if name not in stages or (name, kind) not in margins]
     results.check(not missing, "margins:stages",
                   "every stage has a database and margins" if not missing else "missing: " + " ".join(missing))

@@ -16,5 +16,5 @@ close $handle
 puts "stage_timing: $count timed endpoints, worst setup [format %.1f [sta::worst_slack -max]] ps, parasitics $parasitics, clocks $::env(CLOCKS)"
 
 set handle [open $out/done w]
-puts $handle "$design $parasitics $::env(CLOCKS)"
+puts $handle "$design\t[file mtime $design]\t$parasitics\t$::env(CLOCKS)"
 close $handle
