@@ -69,7 +69,8 @@ check-key-latency:
 
 # global-route slack and capacitance against extraction
 check-rc: $(CHECK_OUT)/global_route/done $(CHECK_OUT)/final/done
-	python3 scripts/fit_rc.py check --estimate $(CHECK_OUT)/global_route --extracted $(CHECK_OUT)/final
+	python3 scripts/fit_rc.py check --estimate $(CHECK_OUT)/global_route --extracted $(CHECK_OUT)/final \
+	  --layer-rc $(CHECK_LAYER_RC) --fitted $(FITTED_RC)
 
 # slack lost from each stage to sign-off, against the committed margins
 check-margins: $(foreach stage,synthesis placement clock_tree global_route final,$(CHECK_OUT)/$(stage)/done)

@@ -278,6 +278,23 @@ def correlate(args, results):
                   f"{args.slack_ps:.0f} ps" + (f"; {len(far)} over, worst " + ", ".join(
                       f"{n} {differences[n]:+.1f}" for n in far[:3]) if far else ""))
 
+    # the run must have estimated with the committed fit
+    if args.fitted:
+        if not args.layer_rc:
+            raise ValueError("--fitted needs --layer-rc")
+        fitted_path = Path(args.fitted)
+        if not fitted_path.is_file():
+            results.check(False, "correlation:fitted", f"no fitted values at {fitted_path}; the run used the kit's")
+        else:
+            used, _ = read_layer_rc(args.layer_rc)
+            fitted, _ = read_layer_rc(fitted_path)
+            differ = [layer for layer in fitted if any(
+                abs(used.get(layer, {}).get(key, -1.0) - value) > 1e-6 * max(abs(value), 1e-12)
+                for key, value in fitted[layer].items())]
+            results.check(not differ, "correlation:fitted",
+                          f"the run estimated with {fitted_path}" if not differ else
+                          f"{args.layer_rc} differs from {fitted_path} on {' '.join(differ)}")
+
     estimated = read_spef(estimate / "nets.spef")
     actual = read_spef(extracted / "nets.spef")
     nets = estimated.keys() & actual.keys()
@@ -307,6 +324,8 @@ def main():
     command.add_argument("--worst", type=int, default=WORST_COUNT)
     command.add_argument("--slack-ps", type=float, default=SLACK_LIMIT_PS)
     command.add_argument("--cap-pct", type=float, default=CAP_LIMIT_PCT)
+    command.add_argument("--layer-rc", help="the layer values that the run used")
+    command.add_argument("--fitted", help="the committed fit, which the run must have used")
     args = parser.parse_args()
 
     results = Results()
