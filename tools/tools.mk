@@ -37,3 +37,6 @@ $(EQ_DIR)/pass: $(call stamp,$(BUILD)/gpl/$(TOP).v $(RTL) $(BUILD)/synth/synth.v
 	cd $(realpath $(BUILD))/eqcheck && eqcheck --config job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
 	tail -3 $(EQ_DIR)/run.log
 	touch $@
+
+# lines of the router's log that sum up detailed routing
+PNR_ROUTE_SUMMARY = ^\[INFO DRT-(0199|9[0-9]{3})\]
