@@ -2,7 +2,8 @@
 include tools/sim.mk
 
 VERIFY_DIR := build/verify
-SCAN_NETLIST ?= $(BUILD)/gpl/$(TOP).v
+# the routed netlist once it exists, else the netlist of global placement, where the chains are stitched
+SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).v) $(BUILD)/gpl/$(TOP).v)
 SCAN_REPORT ?= $(BUILD)/gpl/gpl.log
 SCAN_BAD_CHAIN := 7
 
