@@ -2,6 +2,7 @@
 CHECK_RUN ?= $(BUILD)
 CHECK_OUT ?= build/checks/$(notdir $(CHECK_RUN))
 CHECK_THREADS ?= 4
+CHECK_RUN_NAME ?= $(CHECK_RUN)
 CHECK_KIT = $(CHECK_RUN)/kit/kit.tcl
 CHECK_LAYER_RC = $(CHECK_RUN)/kit/layer_rc.tcl
 CHECK_SDC = constraints/$(TOP)_func.sdc
@@ -79,11 +80,11 @@ check-margins: $(foreach stage,synthesis placement clock_tree global_route final
 # the two results, written from a routed run for committing
 fit-rc: $(CHECK_OUT)/global_route/done $(CHECK_OUT)/final/done
 	python3 scripts/fit_rc.py fit --estimate $(CHECK_OUT)/global_route --extracted $(CHECK_OUT)/final \
-	  --start $(CHECK_LAYER_RC) --run $(CHECK_RUN) --out $(FITTED_RC)
+	  --start $(CHECK_LAYER_RC) --run "$(CHECK_RUN_NAME)" --out $(FITTED_RC)
 
 measure-margins: $(foreach stage,synthesis placement clock_tree global_route final,$(CHECK_OUT)/$(stage)/done)
 	python3 scripts/stage_margins.py measure --signoff $(CHECK_OUT)/final --stage $(STAGE_TIMING) \
-	  --run $(CHECK_RUN) --table $(MARGIN_TABLE)
+	  --run "$(CHECK_RUN_NAME)" --table $(MARGIN_TABLE)
 
 # each check must fail on its bad input
 expect_fail = status=0; $(1) > $(2) 2>&1 || status=$$?; grep -E '^FAIL|passed,' $(2); \
