@@ -114,8 +114,16 @@ foreach inst $macros {
     }
   }
 }
-result [expr {[llength $macros] == 10 && ![llength $illegal]}] "macros:legal" \
-  "[llength $macros] macros[expr {[llength $illegal] ? ", [join $illegal {; }]" : ", fixed, inside, on grid, R0 or MY, apart"}]"
+# six vector banks at 24 containers, one per four containers, and two head banks
+set top_channel [open rtl/genoa_phv.sv]
+set top_text [read $top_channel]
+close $top_channel
+if {![regexp {parameter\s+int\s+NUM_CONTAINERS\s*=\s*(\d+)} $top_text -> containers]} {
+  error "check_placed: no NUM_CONTAINERS default in rtl/genoa_phv.sv"
+}
+set want_macros [expr {$containers / 4 + 2}]
+result [expr {[llength $macros] == $want_macros && ![llength $illegal]}] "macros:legal" \
+  "[llength $macros] of $want_macros macros[expr {[llength $illegal] ? ", [join $illegal {; }]" : ", fixed, inside, on grid, R0 or MY, apart"}]"
 
 # supplies
 set loose {}
