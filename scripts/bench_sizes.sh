@@ -1,8 +1,17 @@
 #!/usr/bin/env bash
 # The bench cannot override parameters, so each size runs on a copy of the RTL whose default
 # NUM_CONTAINERS is changed, with the same size given to the bench as +containers.
-# usage: scripts/bench_sizes.sh [SIZE...]   (default 28 32)
+# usage: scripts/bench_sizes.sh [-o BUILD_DIR] [SIZE...]   (default 28 32)
 set -euo pipefail
+
+build_dir=build/bench_sizes
+while getopts "o:" option; do
+  case $option in
+    o) build_dir=$OPTARG ;;
+    *) exit 2 ;;
+  esac
+done
+shift $((OPTIND - 1))
 
 sizes=("$@")
 if [ ${#sizes[@]} -eq 0 ]; then
@@ -17,7 +26,7 @@ fi
 
 status=0
 for size in "${sizes[@]}"; do
-  dir=build/bench_sizes/n$size
+  dir=$build_dir/n$size
   rm -rf "$dir/rtl"
   mkdir -p "$dir/rtl"
   cp rtl/*.sv "$dir/rtl/"
