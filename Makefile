@@ -30,7 +30,7 @@ timed = start=$$(date +%s); $(1); echo "$(2) $$(( $$(date +%s) - start )) s" | t
 
 include tools/tools.mk
 
-.PHONY: all kit synth floorplan gpl place pictures equivalence clean
+.PHONY: all kit synth floorplan gpl place cts grt route final gds signoff pictures equivalence clean
 all: place
 
 # content stamps: a stage reruns only when the bytes of an input change
@@ -102,8 +102,79 @@ $(BUILD)/place/place.odb: $(call stamp,$(BUILD)/gpl/gpl.odb $(SDC_FUNC) $(PLACE_
 
 $(BUILD)/place/place.def: $(BUILD)/place/place.odb ;
 
+# clock tree, then repair of both modes at every corner
+cts: $(BUILD)/cts/cts.odb
+
+CTS_SCRIPTS := flow/common.tcl flow/settings/floorplan.tcl flow/settings/cts.tcl flow/cts.tcl flow/clock_report.tcl
+
+$(BUILD)/cts/cts.odb: $(call stamp,$(BUILD)/place/place.odb $(SDC_FUNC) $(SDC_SHIFT) $(CTS_SCRIPTS)) $(KIT_INPUTS)
+	@mkdir -p $(@D)
+	$(call timed,$(PNR_RUN) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -30 $(@D)/cts.log; exit 1; },cts)
+	@grep -E '^cts:' $(@D)/cts.log
+
+$(BUILD)/cts/cts.def: $(BUILD)/cts/cts.odb ;
+
+# global route with repair
+grt: $(BUILD)/grt/grt.odb
+
+GRT_SCRIPTS := flow/common.tcl flow/settings/route.tcl flow/grt.tcl flow/clock_report.tcl
+
+$(BUILD)/grt/grt.odb: $(call stamp,$(BUILD)/cts/cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(GRT_SCRIPTS)) $(KIT_INPUTS)
+	@mkdir -p $(@D)
+	$(call timed,$(PNR_RUN) flow/grt.tcl > $(@D)/grt.log 2>&1 || { tail -30 $(@D)/grt.log; exit 1; },grt)
+	@grep -E '^grt:|$(PNR_CONGESTION)' $(@D)/grt.log
+
+$(BUILD)/grt/grt.def: $(BUILD)/grt/grt.odb ;
+
+# fillers and detailed route
+route: $(BUILD)/route/route.odb
+
+ROUTE_SCRIPTS := flow/common.tcl flow/settings/route.tcl flow/drt.tcl
+
+$(BUILD)/route/route.odb: $(call stamp,$(BUILD)/grt/grt.odb $(ROUTE_SCRIPTS)) $(KIT_INPUTS)
+	@mkdir -p $(@D)
+	$(call timed,$(PNR_RUN) flow/drt.tcl > $(@D)/route.log 2>&1 || { tail -30 $(@D)/route.log; exit 1; },route)
+	@grep -E '^route:|$(PNR_ROUTE_SUMMARY)' $(@D)/route.log
+
+$(BUILD)/route/route.def: $(BUILD)/route/route.odb ;
+
+# final database, DEF, netlist and parasitics, from the routed or the ECO database
+FINAL_FROM ?= route/route.odb
+final: $(BUILD)/final/final.odb
+
+FINAL_SCRIPTS := flow/common.tcl flow/final.tcl flow/clock_report.tcl
+
+$(BUILD)/final/final.odb: $(call stamp,$(BUILD)/$(FINAL_FROM) $(SDC_FUNC) $(SDC_SHIFT) $(FINAL_SCRIPTS)) $(KIT_INPUTS)
+	@mkdir -p $(@D)
+	$(call timed,FINAL_FROM=$(FINAL_FROM) $(PNR_RUN) flow/final.tcl > $(@D)/final.log 2>&1 || { tail -30 $(@D)/final.log; exit 1; },final)
+	@grep -E '^final:' $(@D)/final.log
+
+$(BUILD)/final/final.def $(BUILD)/final/$(TOP).v: $(BUILD)/final/final.odb ;
+
+# GDS: the DEF merged with the cells' layouts, the fake macros left empty
+GDS_RUN = klayout -zz
+
+gds: $(BUILD)/final/final.gds
+
+$(BUILD)/final/final.gds: $(BUILD)/final/final.def flow/gds.py $(KIT_INPUTS)
+	$(GDS_RUN) -rd def_file=$< -rd kit_file=$(KIT_DIR)/kit.tcl -rd out_file=$@ -r flow/gds.py > $(@D)/gds.log 2>&1 \
+	  || { tail -20 $(@D)/gds.log; exit 1; }
+	@grep -E '^gds:' $(@D)/gds.log
+
+# the whole level from kit set-up to GDS, then sign-off and the own checks
+SIGNOFF_OUT ?= build/signoff_$(notdir $(BUILD))
+
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) gds
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(THREADS) > $(BUILD)/signoff.log 2>&1 \
+	  || { tail -40 $(BUILD)/signoff.log; exit 1; }
+	tail -3 $(BUILD)/signoff.log
+	$(MAKE) own-checks
+
 # layout pictures
-pictures: $(BUILD)/floorplan/floorplan.png $(BUILD)/gpl/gpl.png $(BUILD)/place/place.png
+pictures: $(BUILD)/floorplan/floorplan.png $(BUILD)/gpl/gpl.png $(BUILD)/place/place.png \
+  $(BUILD)/cts/cts.png $(BUILD)/grt/grt.png $(BUILD)/final/final.png
 
 $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl $(KIT_INPUTS)
 	DEF=$< PICTURE=$@ $(PICTURE_RUN) flow/picture.tcl > $(@:.png=.picture.log) 2>&1 && test -s $@ || { tail -20 $(@:.png=.picture.log); exit 1; }
