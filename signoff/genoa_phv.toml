@@ -1,11 +1,14 @@
 include = "signoff/genoa_phv.limits.toml"
 design = "design.json"
 
-# the flow's outputs
+# the flow's outputs, under the make flow's BUILD folder (make signoff passes its own)
+[vars]
+build = "build/genoa_phv"
+
 [files]
-synth = "build/genoa_phv/synth/synth.v"
-def = "build/genoa_phv/final/final.def"
-gds = "build/genoa_phv/final/final.gds"
+synth = "$build/synth/synth.v"
+def = "$build/final/final.def"
+gds = "$build/final/final.gds"
 
 [[mode]]
 name = "func"
