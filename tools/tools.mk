@@ -39,4 +39,4 @@ $(EQ_DIR)/pass: $(call stamp,$(BUILD)/gpl/$(TOP).v $(RTL) $(BUILD)/synth/synth.v
 	touch $@
 
 # lines of the router's log that sum up detailed routing
-PNR_ROUTE_SUMMARY = ^\[INFO DRT-(0199|9[0-9]{3})\]
+PNR_ROUTE_SUMMARY = ^\[(INFO|WARNING) DRT-(0199|9905|9910)\]
