@@ -1,0 +1,317 @@
+Genoa-PHV implementation flow
+=============================
+
+Genoa-PHV is built by the project's own Tcl flow, one script per stage, each
+saving a database that the next stage reads, driven by ``make``. Python
+derives the set-up from the installed kit before synthesis and correlates the
+estimates of each stage with sign-off afterwards. The tools that run each
+stage are named in ``tools/README.rst``. This document gives the set-up and
+what it tightens, the cell lists, the RC tables and the setup margins of the
+stages, and the checks that hold the block to the targets that the sign-off
+command does not measure.
+
+Stages
+------
+
+Every stage writes its database and a DEF into its own folder under
+``$(BUILD)`` (``build/genoa_phv`` by default). The DEF is the form that
+OpenROAD and the sign-off command read.
+
+============== ==================== ============================ ==============================
+Stage          Target               Script                       Database
+============== ==================== ============================ ==============================
+kit set-up     ``make kit``         ``scripts/kit_setup.py``     ``kit/kit.tcl``,
+                                                                 ``kit/layer_rc.tcl``
+synthesis      ``make synth``       ``tools/synth.tcl``          ``synth/synth.v``
+floorplan      ``make floorplan``   ``flow/floorplan.tcl``       ``floorplan/floorplan.odb``
+global place   ``make gpl``         ``flow/global_place.tcl``    ``gpl/gpl.odb``
+placement      ``make place``       ``flow/place.tcl``           ``place/place.odb``
+clock tree     ``make cts``         ``flow/cts.tcl``             ``cts/cts.odb``
+global route   ``make grt``         ``flow/grt.tcl``             ``grt/grt.odb``
+detailed route ``make route``       ``flow/drt.tcl``             ``route/route.odb``
+final          ``make final``       ``flow/final.tcl``           ``final/final.odb``,
+                                                                 ``final/final.def``
+============== ==================== ============================ ==============================
+
+The floorplan stage places the macros, pins, taps and power grid and swaps the
+flops for scan flops. Global placement stitches the chains by location.
+Placement buffers the ports, repairs slew and capacitance with ``scan_en``
+freed from its case analysis, repairs setup and legalizes. The clock tree and
+global route stages repair both modes at every corner, each with its own
+setup and hold margin. ``make signoff`` rebuilds the level from the kit to the
+GDS, runs the sign-off command and then ``make own-checks``.
+
+Kit set-up
+----------
+
+``scripts/kit_setup.py`` reads the platform's ``config.mk``, Liberty, LEF,
+``setRC.tcl`` and extraction rules, and writes ``kit.tcl`` (lists and paths for
+the stage scripts), ``kit.mk`` (Liberty lists for make) and ``layer_rc.tcl``
+(the layer values). It stops with a message when a file or a value that it
+needs is missing. It only tightens or removes, relative to the platform:
+
+* Signals are routed on M2 to M7, the platform's lowest layer and the
+  specification's highest. M8 and M9 carry only the power mesh, and M5 and M6
+  the straps. Clock nets start at M4.
+* The don't-use list is the platform's own, plus every flop that has no scan
+  twin of the same clock edge, output and threshold, every latch except the
+  clock gates, and every cell without a layout.
+* All three thresholds are read. The SLVT share is held by a check (see below),
+  not by the library list.
+* Clock buffers are the LVT buffers of drive 4 and above, and hold buffers the
+  two smallest RVT buffers.
+
+The lists as generated for ``build/genoa_phv``:
+
+================ ==============================================================
+List             Cells
+================ ==============================================================
+don't-use        the platform's ``*x1p*_ASAP7*``, ``*xp*_ASAP7*``, ``SDF*`` and
+                 ``ICG*``, then ``DFFHQx4`` and ``DFFLQx4`` (Q output, no scan
+                 twin), ``DFFASRHQNx1`` (set and reset, no scan twin) and the
+                 latches ``DHLx1`` to ``x3`` and ``DLLx1`` to ``x3``, each in
+                 the three thresholds
+clock buffers    ``BUFx4``, ``x4f``, ``x5``, ``x6f``, ``x8``, ``x10``, ``x12``,
+                 ``x12f``, ``x16f`` and ``x24``, LVT
+hold buffers     ``BUFx2`` and ``BUFx3``, RVT
+scan twins       18 pairs, each plain flop to the smallest scan flop of the
+                 same edge, output and threshold
+================ ==============================================================
+
+``SDF*`` and ``ICG*`` stay barred although the block contains both, because
+neither synthesis nor repair may add them. The scan flops are swapped in after
+the floorplan, and the clock gates are instantiated behind the
+``phv_clock_gate`` wrapper.
+
+Runs named here
+---------------
+
+The RC values, the margins and the results below come from two runs of the
+flow through the final stage, made one after the other while the clock tree
+and routing stages were brought up, and kept under ``build/checks/`` with
+their timing:
+
+========= ======================================== =========================
+Run       Layout                                   Setup at SS (flow's
+                                                   report)
+========= ======================================== =========================
+pd_run1   detailed route with 1,089 router         +108.2 ps at global route
+          violations left
+pd_run2   detailed route with no violation left,   +13.9 ps at global route,
+          final database written                   +23.0 ps final
+========= ======================================== =========================
+
+Neither has been through the sign-off command. Each check below, and each
+result, reads the stage databases of one run only.
+
+RC tables
+---------
+
+Before extraction, wires are estimated from per-layer resistance and
+capacitance (``set_layer_rc``). Placement uses one signal value for all layers
+(``set_wire_rc -signal``), and clock nets are estimated on M5, where the tree
+is built. The starting values are the platform's correlation result. M1 has no
+capacitance there, and M8 and M9, which the platform leaves without
+resistance, take the least-width resistance of the extraction rules.
+
+======== ===================== =====================
+Layer    Resistance (ohm/um)   Capacitance (fF/um)
+======== ===================== =====================
+M1       70.4                  0
+M2       46.2                  0.185
+M3       36.3                  0.154
+M4       20.3                  0.189
+M5       19.3                  0.172
+M6       11.9                  0.176
+M7       12.5                  0.147
+M8       8.4
+M9       8.9
+signal   32.3                  0.173
+======== ===================== =====================
+
+``scripts/fit_rc.py fit`` fits new values to OpenRCX extraction of this
+block. It reads the global route of a routed run (the length of every net on
+every layer, and the estimate's own capacitance and resistance of each net)
+and the extraction of the same run's routed layout (``extract_parasitics``
+with the platform's ``rcx_patterns.rules``). The estimate measures its own
+lengths, so each net's estimated capacitance is split over the layers in
+proportion to length times starting value, and one scale per layer is fitted
+by least squares to the extracted wire capacitance of every net. Resistance
+is fitted alike, after the estimate's via resistance is taken off. A layer
+that carries less than 1% of the routed length keeps its starting value, as
+does one whose fit comes out negative. The signal value for placement becomes
+the mean of the fitted layers weighted by routed length.
+
+``make fit-rc CHECK_RUN=...`` writes ``scripts/layer_rc_fitted.tcl``, which
+is committed with its generator and names its run. The values below were
+fitted on run pd_run2, the flow through detailed route with no router
+violation left (75,831 nets). A fit on the run before it, pd_run1, gave values
+within 12% of these on every layer.
+
+======== ====== =============== =============== =============== ===============
+Layer    Length Resistance      Resistance      Capacitance     Capacitance
+                start (ohm/um)  fitted (ohm/um) start (fF/um)   fitted (fF/um)
+======== ====== =============== =============== =============== ===============
+M2       16.5%  46.2            37.0            0.185           0.177
+M3       27.8%  36.3            34.2            0.154           0.159
+M4       21.6%  20.3            21.5            0.189           0.174
+M5       10.8%  19.3            19.6            0.172           0.168
+M6       12.1%  11.9            17.7            0.176           0.161
+M7       11.2%  12.5            15.9            0.147           0.169
+signal          32.3            26.4            0.173           0.168
+======== ====== =============== =============== =============== ===============
+
+The kit set-up still writes the starting values into ``kit/layer_rc.tcl``,
+so no run has yet estimated with the fitted ones.
+
+The specification requires that, on the final run, the global-route slack of
+the 1,000 worst setup endpoints lie within 25 ps of the extracted slack and
+the total net capacitance within 5%. ``make check-rc`` takes the 1,000 worst
+endpoints at global route and the 1,000 worst after extraction, so that an
+estimate that hides a failing path fails too. It also fails unless the run
+estimated with the committed values. The global route of pd_run2 was timed
+again with each set of values:
+
+========================== ================== ==================== ============
+Global route timed with    Endpoints          Global route minus   Wire
+                                              extracted slack      capacitance
+========================== ================== ==================== ============
+starting values (the run)  1,217, 315 over    -120.5 to +58.6 ps,  +4.56%
+                           25 ps              median -14.1
+values fitted on pd_run1   1,225, 364 over    -116.9 to +48.1 ps   +2.99%
+                           25 ps
+values fitted on pd_run2   1,229, 378 over    -113.7 to +48.3 ps   +2.62%
+                           25 ps
+========================== ================== ==================== ============
+
+The fit corrects the capacitance but not the slack, whose error does not lie
+in the layer values. With the same extracted parasitics the flow's timer and
+OpenROAD, which sign-off uses, agree to within 25 ps on all but 10 of these
+endpoints, so the error is the estimate's. On the worst paths the global route
+gives the clock 20 to 37 ps more latency than the routed tree, and gives some
+short nets twice their extracted capacitance (10.6 fF against 4.6 fF on one
+inverter of the path to ``scan_out[11]``), which slows their slews. Neither is
+a matter of one value per layer. The slack requirement is therefore not met on
+pd_run2.
+
+Stage margins
+-------------
+
+Each stage repairs setup against its own estimate, so it must keep a margin
+for the slack that is lost between that stage and sign-off. The margin of a
+stage is measured per endpoint as the setup slack at the stage minus the slack
+after extraction of the final layout, in ``func`` at SS, and is the largest
+such loss rounded up to 5 ps. Clock-gate enables are counted apart from the
+other endpoints, because a gate sits near the root of the tree and its
+registers at the leaves, so its enable loses most of the tree's depth once
+clocks propagate.
+
+Each stage is timed as the flow saw it:
+
+============== ============================================================
+Stage          Timing of the stage
+============== ============================================================
+synthesis      the synthesis netlist after the electrical repair that
+               placement makes first, cells unplaced and wires of no length,
+               ideal clocks
+placement      placed database, wires from ``set_wire_rc``, ideal clocks
+clock tree     database after the tree, wires from ``set_wire_rc``,
+               propagated clocks
+global route   database after global routing, wires from the route and
+               ``set_layer_rc``, propagated clocks
+sign-off       final DEF, OpenRCX extraction, propagated clocks
+============== ============================================================
+
+``make measure-margins CHECK_RUN=...`` writes ``scripts/stage_margins.tsv``,
+which names its run. The margins below were measured on pd_run2:
+
+============== ============ ====== ========== ======== ===========================================
+Stage          Endpoints    Median 99%        Margin   Largest loss at
+============== ============ ====== ========== ======== ===========================================
+synthesis      19,623 data  97.9   349.1      480 ps   a deparser vector register
+synthesis      95 gates     187.6  454.5      455 ps   enable of the key unit's gate
+placement      36,793 data  16.9   229.2      265 ps   a parser input register
+placement      95 gates     138.6  289.3      290 ps   enable of the packer's record gate
+clock tree     36,793 data  -0.5   110.5      140 ps   a parser input register
+clock tree     95 gates     -15.2  49.2       50 ps    enable of the packer's record gate
+global route   36,793 data  -3.1   17.1       60 ps    a write-back buffer register
+global route   95 gates     -17.6  -3.2       0 ps     (every gate gains slack)
+============== ============ ====== ========== ======== ===========================================
+
+Losses are in ps. Synthesis has no scan inputs yet, so it has fewer
+endpoints. The largest losses before the tree lie at the clock gates, whose
+enables lose the tree's depth, and at the registers behind the parser port,
+where the hold repair at global route adds up to seven buffers. Most
+endpoints lose far less, as the median and the 99th percentile show.
+
+``make check-margins`` holds every endpoint of a run to the committed
+margins. Held to the margins of pd_run1 (460, 380, 70 and 50 ps for the data
+endpoints), pd_run2 failed at synthesis (478.5 ps), at the clock tree (139.0
+ps, 940 endpoints over) and at global route (58.6 ps, 5 endpoints over). The
+floorplan and the clock tree differed between the two runs (the insertion
+delay at global route rose from 305.7 to 347.4 ps), so the margins must be
+measured again on a run of the flow as it is finally handed over.
+
+Own checks
+----------
+
+The targets below are not measured by the sign-off command. Each check is a
+script with a make target, fails when it cannot run (a missing database or
+report, a report line that it cannot parse, a tool that stops), and has a
+``-bad`` target that runs it on an input in ``tests/cases/`` on which it must
+fail. ``make own-checks`` runs them all. They judge the run named by
+``CHECK_RUN`` (default ``$(BUILD)``) and write into ``build/checks/``.
+
+=================== ====================== ================================= ===================================
+Target              Make target            Limit                             Bad input
+=================== ====================== ================================= ===================================
+insertion delay     ``check-insertion``    350 ps at SS to every ``clk``     ``insertion_late_sram.tsv``
+                                           sink, the 14 SRAM clock pins
+                                           included
+outline             ``check-outline``      rectangle, 1.3 to 1 within 0.01,  ``outline_l_shaped.def``
+                                           the same die at the end
+utilization         ``check-outline``      48% as placement starts, within   ``outline_l_shaped.def``
+                                           1 point
+SLVT share          ``check-slvt``         35% of cells, placed and final    ``slvt_heavy.def``
+key latency         ``check-key-latency``  7 cycles                          ``key_latency_8.json``
+RC correlation      ``check-rc``           25 ps and 5%                      ``correlation_far/``
+stage margins       ``check-margins``      the committed margins             ``stage_margins_exceeded/``
+=================== ====================== ================================= ===================================
+
+Pin sides, macro orientation, keep-outs, channels and the scan chains are held
+by ``scripts/check_floorplan.py`` (``make ci-floorplan``).
+
+The insertion delay is the late arrival of the rising edge at each register
+clock pin of ``clk`` and at every SRAM clock pin, with the constraints'
+derates, on the final DEF with extracted parasitics. A clock net with more
+than 100 loads is taken as no tree, so a database from before the tree fails
+instead of reporting the latency of an ideal net. Utilization counts cells,
+taps and macros over the core of the floorplan database. The SLVT share counts
+every standard cell except fill, decap and taps. The key latency is the
+largest of ``bench_key_latency_cycles`` and ``bench_max_key_latency_cycles``
+in the sign-off report, taken only when the workload run passed.
+
+The RC check compares the global-route slack of the 1,000 worst setup
+endpoints, taken at either global route or extraction, with the extracted
+slack, and the total wire capacitance of every net found in both. The margin
+check holds every endpoint of every stage to its class margin.
+
+Results of the checks on pd_run2, the key latency aside:
+
+=================== ============================ ===================================================
+Target              Run                          Result
+=================== ============================ ===================================================
+insertion delay     pd_run2, extracted           265.3 to 305.4 ps over 17,087 sinks, the 14 SRAM
+                                                 clock pins 265.3 to 298.5 ps; passes
+outline             pd_run2, floorplan and       die 211.680 x 162.810 um, 1.3002 to 1, the same
+                    final                        at the end; passes
+utilization         pd_run2 floorplan            47.92% of a 206.064 x 158.490 um core; passes
+SLVT share          pd_run2, placed and final    844 of 68,154 cells (1.2%) placed, 707 of 79,861
+                                                 (0.9%) final; passes
+key latency         CI's sign-off report         5 cycles; passes
+                    (``build/signoff_ci``)
+RC correlation      pd_run2                      315 of 1,217 endpoints over 25 ps, capacitance
+                                                 +4.56%, starting values; fails
+stage margins       pd_run2 against pd_run1's    fails at synthesis, clock tree and global route;
+                    margins                      passes against its own
+=================== ============================ ===================================================
