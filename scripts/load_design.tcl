@@ -68,7 +68,6 @@ switch -- $parasitics {
     extract_parasitics -ext_model_file $kit(rcx_rules)
     write_spef $out/nets.spef
     read_spef $out/nets.spef
-    report_wire_length -net * -detailed_route -verbose -file $out/wire_length.csv
   }
   default {
     if {![file exists $parasitics]} {
