@@ -24,8 +24,8 @@ SRAM_CLOCK_PINS := 14
 MARGIN_TABLE := scripts/stage_margins.tsv
 FITTED_RC := scripts/layer_rc_fitted.tcl
 
-# Each stage is timed by the flow's own tool, as the flow saw it; the signed-off layout is extracted and timed in
-# OpenROAD, as sign-off does.
+# each stage is timed by the flow's own tool, as the flow saw it, and the final layout is extracted and timed
+# in OpenROAD, as sign-off does
 EXTRACT_RUN = openroad -no_splash -no_init -exit
 stage_timing = mkdir -p $(@D) && KIT=$(CHECK_KIT) LAYER_RC=$(CHECK_LAYER_RC) SDC=$(CHECK_SDC) DESIGN=$(2) TOP=$(TOP) \
   PARASITICS=$(3) CLOCKS=$(4) OUT=$(@D) THREADS=$(CHECK_THREADS) $(1) scripts/stage_timing.tcl > $(@D)/timing.log 2>&1 \
