@@ -175,9 +175,11 @@ column says.
        sent, a packet partly sent ends without ``dp_last``, and the hold
        rule does not apply at that edge. The traffic manager drops an open
        packet when it resets with ``rst_n``.
-     - Bench run core_reset, in part. It checks that the key and deparse
-       outputs are clear after E + 3, but holds ``dp_ready`` high, so a
-       beat withdrawn at E + 3 is not exercised.
+     - Bench run core_reset. A packet partly sent waits on ``dp_ready`` low
+       across resets of one, three and twenty periods, with a key request
+       accepted one to six edges before E. The beat must be held to E + 3
+       and withdrawn there, nothing more of the packet may be offered, and
+       only the key of a request accepted at E - 3 or earlier may leave.
    * - N24-2
      - A write raised as the core reset ends is first seen by the ``clk``
        logic at R + 4. The plan served it, while the interface refused a
@@ -200,10 +202,13 @@ column says.
        always taken, and a shorter one may be missed. The stages and the
        APB master use at least that width, and a missed ``presetn`` with an
        abandoned transfer is outside the specification.
-     - Bench runs core_reset and apb_reset. ``rst_n`` pulses of 3 ``clk``
-       cycles and of half a cycle across a single edge, and ``presetn``
-       pulses of 1.5 ``pclk`` periods, must all be taken. No run uses a
-       pulse of exactly one period.
+     - Bench runs core_reset and apb_reset. ``rst_n`` pulses of exactly one
+       ``clk`` period, of 3 and 20 periods and of half a period across an
+       edge, and ``presetn`` pulses of exactly one, 1.5 and 4 ``pclk``
+       periods, must all be taken. A counter and a table row set before a
+       one-period ``rst_n`` pulse must read their reset values after it, and
+       a read abandoned across a one-period ``presetn`` pulse must not
+       complete the next read.
    * - N24-4
      - The core domain was in reset up to the edge at which the logic sees
        the release (R + 3), while a ``ready`` may be high there.
@@ -221,9 +226,10 @@ column says.
      - The slave is in reset at ``pclk`` edges E + 2 to R + 1 and runs from
        R + 2, with ``apb_pready`` low in reset. The first access served is
        the first in its access phase at R + 2 or later.
-     - Bench run apb_reset, in part. An access starts in the first ``pclk``
-       cycle after each pulse and must be served. ``apb_pready`` in reset
-       is not judged.
+     - Bench run apb_reset, and the monitor of every run, which fails
+       ``apb_pready`` high at ``pclk`` edges E + 3 to R + 2. Accesses held
+       across a reset, and first accesses with their access phase at R + 1,
+       R + 2 and R + 3, must be answered exactly.
    * - N24-6
      - 15 ``clk`` chains of 1,138 or 1,139 flops hold 17,073, so the 17,154
        ``clk`` tree sinks counted the 81 ``pclk`` flops.
@@ -256,8 +262,8 @@ column says.
      - low
      - Lanes N/2 to 15 and their enables change nothing, whatever their
        values.
-     - Not covered yet. Every run drives lanes 12 to 15 with zero data and
-       low enables.
+     - Every bench run drives lanes N/2 to 15 with random data and random
+       enables at N = 24 and 28, and the model ignores them.
    * - N24-10
      - With two packets waiting and ``key_req_valid`` low, the plan let
        ``key_req_ready`` stay high, and the interface never two cycles in a
@@ -286,5 +292,8 @@ column says.
      - A write-back counts for a slot only from t + 6, the edge after
        ``key_valid`` rises for it. An earlier one is dropped and counted in
        ``ERR_WB``, a row of the requests-meet table.
-     - Not covered yet. The bench sends write-backs from t + 7 on, so
-       neither t + 6 nor an earlier one is exercised.
+     - Bench run errors. With 63 packets held before write-back, a new
+       packet takes the one free slot. Write-backs for that slot at t + 1,
+       t + 2 and t + 5 must be dropped and counted in ``ERR_WB``, and the
+       one at t + 6 (or t + 9) is the packet's own. ``ERR_WB`` and the
+       deparsed data are checked exactly.
