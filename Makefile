@@ -30,7 +30,7 @@ timed = start=$$(date +%s); $(1); echo "$(2) $$(( $$(date +%s) - start )) s" | t
 
 include tools/tools.mk
 
-.PHONY: all kit synth floorplan gpl place cts grt route final gds signoff pictures equivalence clean
+.PHONY: all kit synth floorplan gpl place cts grt route eco final gds signoff pictures equivalence clean
 all: place
 
 # content stamps: a stage reruns only when the bytes of an input change
@@ -138,8 +138,18 @@ $(BUILD)/route/route.odb: $(call stamp,$(BUILD)/grt/grt.odb $(ROUTE_SCRIPTS)) $(
 
 $(BUILD)/route/route.def: $(BUILD)/route/route.odb ;
 
-# final database, DEF, netlist and parasitics, from the routed or the ECO database
-FINAL_FROM ?= route/route.odb
+# ECO on the routed database: limits, the scan enable tree included, then timing on extracted wires
+eco: $(BUILD)/eco/eco.odb
+
+ECO_SCRIPTS := flow/common.tcl flow/settings/route.tcl flow/settings/eco.tcl flow/eco.tcl flow/clock_report.tcl
+
+$(BUILD)/eco/eco.odb: $(call stamp,$(BUILD)/route/route.odb $(SDC_FUNC) $(SDC_SHIFT) $(ECO_SCRIPTS)) $(KIT_INPUTS)
+	@mkdir -p $(@D)
+	$(call timed,$(PNR_RUN) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; },eco)
+	@grep -E '^eco' $(@D)/eco.log
+
+# final database, DEF, netlist and parasitics, from the ECO database
+FINAL_FROM ?= eco/eco.odb
 final: $(BUILD)/final/final.odb
 
 FINAL_SCRIPTS := flow/common.tcl flow/final.tcl flow/clock_report.tcl
