@@ -173,14 +173,16 @@ $(BUILD)/final/final.gds: $(BUILD)/final/final.def flow/gds.py $(KIT_INPUTS)
 
 # the whole level from kit set-up to GDS, then sign-off and the own checks
 SIGNOFF_OUT ?= build/signoff_$(notdir $(BUILD))
+SIGNOFF_ARGS ?=
 
+# the own checks run whatever the verdict, so that one failure does not hide another
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) gds
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(THREADS) > $(BUILD)/signoff.log 2>&1 \
-	  || { tail -40 $(BUILD)/signoff.log; exit 1; }
-	tail -3 $(BUILD)/signoff.log
-	$(MAKE) own-checks
+	@status=0; signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) \
+	  > $(BUILD)/signoff.log 2>&1 || status=$$?; \
+	  grep -E '^(FAIL|ERROR) ' $(BUILD)/signoff.log || true; tail -1 $(BUILD)/signoff.log; \
+	  $(MAKE) own-checks || status=1; exit $$status
 
 # layout pictures
 pictures: $(BUILD)/floorplan/floorplan.png $(BUILD)/gpl/gpl.png $(BUILD)/place/place.png \
