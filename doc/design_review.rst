@@ -152,9 +152,9 @@ floorplan, the port budgets, the SRAM paths, the key latency, the IR budget,
 the scan shift time and the container mapping at N = 24, and found no fault
 there.
 
-N24-9 and N24-12 are not covered by any test yet. N24-6 corrects a figure and
-changes no behaviour. Several other rows are covered only in part, as the last
-column says.
+N24-6 corrects a figure and changes no behaviour. The last column names the
+bench run that covers each other row, and says where it covers a row only in
+part.
 
 .. list-table::
    :header-rows: 1

@@ -4,6 +4,6 @@
 bench:
 	scripts/bench.sh
 
-# the same runs at 24 and 28 containers
+# the same runs at 28 and 32 containers
 bench-sizes:
 	scripts/bench_sizes.sh
