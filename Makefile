@@ -43,9 +43,12 @@ FORCE: ;
 # kit set-up
 kit: $(KIT_DIR)/kit.tcl
 
-$(KIT_DIR)/kit.tcl: $(call stamp,scripts/kit_setup.py)
+# layer values fitted to the extraction of a routed run, once committed
+FITTED_LAYER_RC := $(wildcard scripts/layer_rc_fitted.tcl)
+
+$(KIT_DIR)/kit.tcl: $(call stamp,scripts/kit_setup.py $(FITTED_LAYER_RC))
 	@mkdir -p $(KIT_DIR)
-	python3 scripts/kit_setup.py --platform $(PLATFORM_DIR) --out $(KIT_DIR)
+	python3 scripts/kit_setup.py --platform $(PLATFORM_DIR) --out $(KIT_DIR) $(if $(FITTED_LAYER_RC),--fitted $(FITTED_LAYER_RC))
 
 $(KIT_DIR)/layer_rc.tcl $(KIT_DIR)/kit.mk: $(KIT_DIR)/kit.tcl ;
 
