@@ -1,6 +1,6 @@
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_OUT := build/signoff_ci
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,coverage,mutants
 PLACED_DEF = $(BUILD)/gpl/gpl.def
 FLOORPLAN_DEF = $(BUILD)/floorplan/floorplan.def
 
