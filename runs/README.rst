@@ -2,7 +2,8 @@ Runs
 ====
 
 Layout runs of the block from placement to sign-off, each made with
-``make ... BUILD=build/pd THREADS=8`` from the flow as committed then. Slacks
+``make ... BUILD=build/pd THREADS=8`` from the flow as committed then. The
+last one is ``make signoff``, which rebuilds the level from the kit set-up. Slacks
 are the worst over both modes: setup at SS, hold over SS, TT and FF. Up to the
 route they are the flow's own estimates, from there on extracted, and the
 sign-off's where the stage says so. Overflow is the global route's, counted
@@ -16,7 +17,8 @@ Run                  Stage reached  WNS (ps)   TNS (ps) Hold (ps) Overflow   DRC
 `grt_port_strips`_   global route   +96.9      0        +5.6      549        \-        52.2%
 `route_pin_tracks`_  detailed route +108.2     0        +8.2      156        1,089     51.9%
 `signoff_first`_     sign-off       +20.5      0        +7.0      184        0 (243)   52.8%
-`eco_first`_         ECO, checks    +20.5      0        +7.0      184        0         52.9%
+`eco_first`_         ECO, checks    +22.2      0        +7.0      184        0         52.9%
+`signoff_final`_     checks         +114.5     0        +6.0      83         0         52.3%
 ==================== ============== ========== ======== ========= ========== ========= ============
 
 The DRC column gives the router's markers, and in brackets those of the
@@ -27,9 +29,10 @@ sign-off deck outside the rules that stock blocks break too.
 .. _route_pin_tracks: route_pin_tracks.rst
 .. _signoff_first: signoff_first.rst
 .. _eco_first: eco_first.rst
+.. _signoff_final: signoff_final.rst
 
-.. image:: route_clean.png
+.. image:: final.png
    :width: 800
 
-The picture is the first clean route (run ``signoff_first``), signal wires
-without the power grid.
+The picture is the final layout (run ``signoff_final``), signal wires without
+the power grid; ``route_clean.png`` is the first clean route.

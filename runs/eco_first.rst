@@ -27,6 +27,8 @@ and lets the router mend what they touch:
 
    PASS  electrical   13 of 13 items passed, 602 s
    PASS  slack        36 of 36 items passed, 605 s
+   PASS  clocks       16 of 16 items passed, 2850 s
+   SIGNOFF PARTIAL genoa_phv (not signed off): 3 passed; not run: lock, design, bench, ...
 
 ===================================== ============ ============
 Figure (sign-off)                      before       after ECO
@@ -39,4 +41,6 @@ hold, both modes, FF                   +7.0 ps      +7.0 ps
 router markers                         0            0
 ===================================== ============ ============
 
-The stage took 207 s.
+Clock figures did not move: mean latency 263 ps, skew 35 ps, port registers
+within 15.8 ps of the mean, clock-pin slew 44.5 ps at TT. The stage took
+207 s.
