@@ -46,6 +46,7 @@ layout:
    FAIL  electrical   13 of 14 items passed, 556 s
            fail pending/slew/*/SS: nothing fails under the pending row genoa_phv:electrical:slew/*/SS: remove the row
    PASS  slack        36 of 36 items passed, 563 s
+   PASS  routing      6 of 6 items passed, 1826 s
 
 Both failures are pending rows under which nothing fails any more, and the
 rows were removed.
@@ -58,5 +59,9 @@ setup, shift                    +163.2                +413.1                +544
 hold, func and shift            +17.2                 +11.6                 +6.0
 =============================== ===================== ===================== ==============
 
-TNS is 0 in every scene. Bench, gate-level simulation, power, static drop,
+TNS is 0 in every scene. The DRC deck and the clock check were still running
+when this record was written: in the 51 of 75 windows that the deck had
+finished, no M6.W.2 marker was left and no rule appeared that the first run's
+windows had not shown, and a scan of the whole M6 layer of the final GDS found
+no shape over 640 nm tall. Bench, gate-level simulation, power, static drop,
 mutants, coverage and the record were not run on this layout.
