@@ -18,7 +18,7 @@ Run                  Stage reached  WNS (ps)   TNS (ps) Hold (ps) Overflow   DRC
 `route_pin_tracks`_  detailed route +108.2     0        +8.2      156        1,089     51.9%
 `signoff_first`_     sign-off       +20.5      0        +7.0      184        0 (243)   52.8%
 `eco_first`_         ECO, checks    +22.2      0        +7.0      184        0         52.9%
-`signoff_final`_     checks         +114.5     0        +6.0      83         0         52.3%
+`signoff_final`_     checks         +114.5     0        +6.0      83         0 (0)     52.3%
 ==================== ============== ========== ======== ========= ========== ========= ============
 
 The DRC column gives the router's markers, and in brackets those of the

@@ -47,8 +47,10 @@ layout:
            fail pending/slew/*/SS: nothing fails under the pending row genoa_phv:electrical:slew/*/SS: remove the row
    PASS  slack        36 of 36 items passed, 563 s
    PASS  routing      6 of 6 items passed, 1826 s
+   FAIL  drc          3 of 4 items passed, 2276 s
+           fail pending/rule/M6.W.2: nothing fails under the pending row genoa_phv:drc:rule/M6.W.2: remove the row
 
-Both failures are pending rows under which nothing fails any more, and the
+All three failures are pending rows under which nothing fails any more, and the
 rows were removed.
 
 =============================== ===================== ===================== ==============
@@ -59,9 +61,8 @@ setup, shift                    +163.2                +413.1                +544
 hold, func and shift            +17.2                 +11.6                 +6.0
 =============================== ===================== ===================== ==============
 
-TNS is 0 in every scene. The DRC deck and the clock check were still running
-when this record was written: in the 51 of 75 windows that the deck had
-finished, no M6.W.2 marker was left and no rule appeared that the first run's
-windows had not shown, and a scan of the whole M6 layer of the final GDS found
-no shape over 640 nm tall. Bench, gate-level simulation, power, static drop,
+TNS is 0 in every scene. The deck ran on 75 of the die's 374 windows, and a
+scan of the whole M6 layer of the final GDS found no shape over 640 nm tall.
+The clock check was still running when this record was written; on the ECO'd
+first layout it passed. Bench, gate-level simulation, power, static drop,
 mutants, coverage and the record were not run on this layout.
