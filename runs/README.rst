@@ -1,25 +1,33 @@
 Runs
 ====
 
-Layout runs of the block from placement to sign-off, each made with
-``make ... BUILD=build/pd THREADS=8`` from the flow as committed then. The
-last one is ``make signoff``, which rebuilds the level from the kit set-up. Slacks
-are the worst over both modes: setup at SS, hold over SS, TT and FF. Up to the
-route they are the flow's own estimates, from there on extracted, and the
-sign-off's where the stage says so. Overflow is the global route's, counted
-against the capacity left after the 0.25 reserve on every signal layer.
-Utilization counts cells, taps and macros over the 32,659 um2 core.
+Runs of the block, each made from the flow as committed then. The sizing and
+placement runs used ``BUILD=build/genoa_phv``, the layout runs from the clock
+tree on ``BUILD=build/pd``, and the last row is ``make signoff`` in a fresh
+clone. Slacks are the worst over both modes: setup at SS, hold over SS, TT
+and FF. Up to the route they are the flow's own estimates, from there on
+extracted, and the sign-off's where the stage says so. Overflow is the global
+route's, counted against the capacity left after the 0.25 reserve on every
+signal layer. Area is that of the cells, taps and macros, and utilization
+counts it over the core (32,659 um2 at 24 containers).
 
-==================== ============== ========== ======== ========= ========== ========= ============
-Run                  Stage reached  WNS (ps)   TNS (ps) Hold (ps) Overflow   DRC       Utilization
-==================== ============== ========== ======== ========= ========== ========= ============
-`cts_sram_clock`_    clock tree     +65.5      0        +9.2      \-         \-        52.2%
-`grt_port_strips`_   global route   +96.9      0        +5.6      549        \-        52.2%
-`route_pin_tracks`_  detailed route +108.2     0        +8.2      156        1,089     51.9%
-`signoff_first`_     sign-off       +20.5      0        +7.0      184        0 (243)   52.8%
-`eco_first`_         ECO, checks    +22.2      0        +7.0      184        0         52.9%
-`signoff_final`_     checks         +114.5     0        +6.0      83         0 (0)     52.3%
-==================== ============== ========== ======== ========= ========== ========= ============
+==================== ============== ========== ======== ========= ========== ========= ============ =============
+Run                  Stage reached  WNS (ps)   TNS (ps) Hold (ps) Overflow   DRC       Utilization  Area (um2)
+==================== ============== ========== ======== ========= ========== ========= ============ =============
+`r01_sizing`_        synthesis      \-         \-       \-        \-         \-        \-           14,276
+`r02_place_n24`_     placement      +44.2      0        \-        0          \-        49.9%        16,296
+`cts_sram_clock`_    clock tree     +65.5      0        +9.2      \-         \-        52.2%        17,048
+`grt_port_strips`_   global route   +96.9      0        +5.6      549        \-        52.2%        17,048
+`route_pin_tracks`_  detailed route +108.2     0        +8.2      156        1,089     51.9%        16,950
+`signoff_first`_     sign-off       +20.5      0        +7.0      184        0 (243)   52.8%        17,244
+`eco_first`_         ECO, checks    +22.2      0        +7.0      184        0         52.9%        17,277
+`signoff_final`_     checks         +114.5     0        +6.0      83         0 (0)     52.3%        17,081
+`signoff_clean`_     sign-off PASS  +114.5     0        +6.0      98         0 (0)     52.2%        17,045
+==================== ============== ========== ======== ========= ========== ========= ============ =============
+
+The sizing row gives the synthesized cell area at 24 containers (9,478 um2)
+with the 4,798 um2 of macros, before scan flops and taps; its record gives the
+counts at 32 and 28 containers.
 
 The DRC column gives the router's markers, and in brackets those of the
 sign-off deck outside the rules that stock blocks break too.
@@ -30,9 +38,13 @@ sign-off deck outside the rules that stock blocks break too.
 .. _signoff_first: signoff_first.rst
 .. _eco_first: eco_first.rst
 .. _signoff_final: signoff_final.rst
+.. _signoff_clean: signoff_clean.rst
+.. _r01_sizing: r01_sizing.rst
+.. _r02_place_n24: r02_place_n24.rst
 
-.. image:: final.png
-   :width: 800
+.. image:: signoff_clean.png
+   :width: 640
 
-The picture is the final layout (run ``signoff_final``), signal wires without
-the power grid; ``route_clean.png`` is the first clean route.
+The picture is the signed-off layout (run ``signoff_clean``), signal wires
+without the power grid. ``final.png`` is the layout of ``signoff_final`` and
+``route_clean.png`` the first clean route.
