@@ -161,8 +161,10 @@ M7       11.2%  12.5            15.9            0.147           0.169
 signal          32.3            26.4            0.173           0.168
 ======== ====== =============== =============== =============== ===============
 
-The kit set-up still writes the starting values into ``kit/layer_rc.tcl``,
-so no run has yet estimated with the fitted ones.
+Once ``scripts/layer_rc_fitted.tcl`` is committed, the kit set-up writes its
+values into ``kit/layer_rc.tcl`` in place of the platform's, and every stage
+estimates with them. The run ``signoff_clean`` (``make signoff`` from a clean
+checkout of commit edd2a2a) is the first to do so.
 
 The specification requires that, on the final run, the global-route slack of
 the 1,000 worst setup endpoints lie within 25 ps of the extracted slack and
@@ -191,8 +193,14 @@ endpoints, so the error is the estimate's. On the worst paths the global route
 gives the clock 20 to 37 ps more latency than the routed tree, and gives some
 short nets twice their extracted capacitance (10.6 fF against 4.6 fF on one
 inverter of the path to ``scan_out[11]``), which slows their slews. Neither is
-a matter of one value per layer. The slack requirement is therefore not met on
-pd_run2.
+a matter of one value per layer.
+
+On ``signoff_clean``, which estimated with the fitted values, the total wire
+capacitance at global route is 131.17 pF against 128.25 pF extracted
+(+2.27%, within 5%), and the slack of 1,304 endpoints (the 1,000 worst at
+either) lies from -75.0 to +25.7 ps of the extracted slack, mean -20.2 ps,
+with 525 over 25 ps. The worst lie behind the write-back port
+(``u_writeback.buffer_hit``, ``wb_ready``). The slack requirement is not met.
 
 Stage margins
 -------------
@@ -223,34 +231,40 @@ sign-off       final DEF, OpenRCX extraction, propagated clocks
 ============== ============================================================
 
 ``make measure-margins CHECK_RUN=...`` writes ``scripts/stage_margins.tsv``,
-which names its run. The margins below were measured on pd_run2:
+which names its runs. With ``--keep`` the margins of an earlier table stand
+where they are larger, so the table covers every run measured. The margins
+below are the largest losses over pd_run2 and ``signoff_clean``; the other
+columns are of ``signoff_clean``:
 
 ============== ============ ====== ========== ======== ===========================================
 Stage          Endpoints    Median 99%        Margin   Largest loss at
 ============== ============ ====== ========== ======== ===========================================
-synthesis      19,623 data  97.9   349.1      480 ps   a deparser vector register
-synthesis      95 gates     187.6  454.5      455 ps   enable of the key unit's gate
-placement      36,793 data  16.9   229.2      265 ps   a parser input register
-placement      95 gates     138.6  289.3      290 ps   enable of the packer's record gate
-clock tree     36,793 data  -0.5   110.5      140 ps   a parser input register
-clock tree     95 gates     -15.2  49.2       50 ps    enable of the packer's record gate
-global route   36,793 data  -3.1   17.1       60 ps    a write-back buffer register
-global route   95 gates     -17.6  -3.2       0 ps     (every gate gains slack)
+synthesis      19,623 data  87.8   325.9      485 ps   a deparser vector register
+synthesis      95 gates     157.9  380.4      455 ps   enable of the key unit's gate
+placement      36,793 data  9.8    140.3      265 ps   a vector bank's write data
+placement      95 gates     123.7  288.8      290 ps   enable of the gather register's gate
+clock tree     36,793 data  -0.4   39.9       140 ps   a head bank's write data
+clock tree     95 gates     -2.2   9.4        50 ps    enable of a profile mask's gate
+global route   36,793 data  -3.2   13.2       60 ps    a head bank's write data
+global route   95 gates     -7.7   4.0        5 ps     enable of a key select row's gate
 ============== ============ ====== ========== ======== ===========================================
 
 Losses are in ps. Synthesis has no scan inputs yet, so it has fewer
 endpoints. The largest losses before the tree lie at the clock gates, whose
-enables lose the tree's depth, and at the registers behind the parser port,
-where the hold repair at global route adds up to seven buffers. Most
-endpoints lose far less, as the median and the 99th percentile show.
+enables lose the tree's depth, and at the registers and SRAM pins behind the
+ports. Most endpoints lose far less, as the median and the 99th percentile
+show.
 
 ``make check-margins`` holds every endpoint of a run to the committed
 margins. Held to the margins of pd_run1 (460, 380, 70 and 50 ps for the data
 endpoints), pd_run2 failed at synthesis (478.5 ps), at the clock tree (139.0
-ps, 940 endpoints over) and at global route (58.6 ps, 5 endpoints over). The
-floorplan and the clock tree differed between the two runs (the insertion
-delay at global route rose from 305.7 to 347.4 ps), so the margins must be
-measured again on a run of the flow as it is finally handed over.
+ps, 940 endpoints over) and at global route (58.6 ps, 5 endpoints over); the
+floorplan and the clock tree differed between those two runs. Held to the
+margins of pd_run2 alone, ``signoff_clean`` failed at synthesis (one endpoint,
+484.5 ps against 480) and at the global-route clock gates (19 enables, up to
+4.0 ps against 0). Against the table above it passes, but that table includes
+its own losses, so the margins have been seen to hold on only one run that did
+not set them (pd_run2 against pd_run1, which failed).
 
 Own checks
 ----------
@@ -296,22 +310,21 @@ endpoints, taken at either global route or extraction, with the extracted
 slack, and the total wire capacitance of every net found in both. The margin
 check holds every endpoint of every stage to its class margin.
 
-Results of the checks on pd_run2, the key latency aside:
+Results of the checks on ``signoff_clean``, the run of ``make signoff`` from a
+clean checkout of commit edd2a2a:
 
 =================== ============================ ===================================================
 Target              Run                          Result
 =================== ============================ ===================================================
-insertion delay     pd_run2, extracted           265.3 to 305.4 ps over 17,087 sinks, the 14 SRAM
-                                                 clock pins 265.3 to 298.5 ps; passes
-outline             pd_run2, floorplan and       die 211.680 x 162.810 um, 1.3002 to 1, the same
+insertion delay     signoff_clean, extracted     262.1 to 308.9 ps over 17,087 sinks; passes
+outline             signoff_clean, floorplan and die 211.680 x 162.810 um, 1.3002 to 1, the same
                     final                        at the end; passes
-utilization         pd_run2 floorplan            47.92% of a 206.064 x 158.490 um core; passes
-SLVT share          pd_run2, placed and final    844 of 68,154 cells (1.2%) placed, 707 of 79,861
-                                                 (0.9%) final; passes
-key latency         CI's sign-off report         5 cycles; passes
-                    (``build/signoff_ci``)
-RC correlation      pd_run2                      315 of 1,217 endpoints over 25 ps, capacitance
-                                                 +4.56%, starting values; fails
-stage margins       pd_run2 against pd_run1's    fails at synthesis, clock tree and global route;
-                    margins                      passes against its own
+utilization         signoff_clean floorplan      47.91% of a 206.064 x 158.490 um core; passes
+SLVT share          signoff_clean, placed and    244 of 67,655 cells (0.4%) placed, 403 of 76,101
+                    final                        (0.5%) final; passes
+key latency         signoff_clean sign-off       5 cycles; passes
+RC correlation      signoff_clean, fitted values 525 of 1,304 endpoints over 25 ps, capacitance
+                                                 +2.27%; fails on slack
+stage margins       signoff_clean                passes against the table above, which includes
+                                                 its own losses; fails against pd_run2's alone
 =================== ============================ ===================================================
