@@ -636,12 +636,10 @@ and 32 (``scripts/bench_sizes.sh``) with every container enabled, keyed and
 deparsed. Those runs use a copy of the RTL with another default and run
 outside sign-off, whose bench cannot override parameters. At N = 24 the
 bench writes masks and key selects over the whole range 0 to 31 and sends
-write-back indexes of 24 to 31. The interface lets lanes 12 to 15 and their
-enables carry any value, but the bench still drives them with zero data and
-low enables, so no run yet shows that the block ignores them. The bench sends
-a write-back at edge t + 7 at the earliest, t being the edge of its key
-request, so no run yet covers the first edge at which a write-back counts
-(t + 6) or an earlier one that the block drops.
+write-back indexes of 24 to 31. Every run drives lanes 12 to 15 and their
+enables with random values, which the block must ignore. The errors run sends
+write-backs for a slot at the edges before and at t + 6, t being the edge of
+its key request, and checks that only the one at t + 6 counts.
 
 ================= ================================ ===========================
 Run               Result                           Where
@@ -656,6 +654,10 @@ placement at      worst setup +44.2 ps at SS in    make place, build/genoa_phv,
 N = 24            ``func`` with ideal clocks, no   commit 328cf7e
                   failing endpoint, no overflow in
                   the trial route
+whole sign-off    SIGNOFF PASS in both modes at    make signoff from a clean
+                  SS, TT and FF: setup +114.5 ps,  checkout, commit edd2a2a
+                  hold +6.0 ps, drop 0.83%, 76,101 (run signoff_clean)
+                  placed cells
 ================= ================================ ===========================
 
 Short scripts of the project cover what the sign-off command does not measure:
