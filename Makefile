@@ -30,7 +30,7 @@ timed = start=$$(date +%s); $(1); echo "$(2) $$(( $$(date +%s) - start )) s" | t
 
 include tools/tools.mk
 
-.PHONY: all kit synth floorplan gpl place cts grt route eco final gds signoff pictures equivalence clean
+.PHONY: all kit synth floorplan gpl place cts grt route eco final gds views signoff pictures equivalence clean
 all: place
 
 # content stamps: a stage reruns only when the bytes of an input change
@@ -162,7 +162,7 @@ $(BUILD)/final/final.odb: $(call stamp,$(BUILD)/$(FINAL_FROM) $(SDC_FUNC) $(SDC_
 	$(call timed,FINAL_FROM=$(FINAL_FROM) $(PNR_RUN) flow/final.tcl > $(@D)/final.log 2>&1 || { tail -30 $(@D)/final.log; exit 1; },final)
 	@grep -E '^final:' $(@D)/final.log
 
-$(BUILD)/final/final.def $(BUILD)/final/$(TOP).v: $(BUILD)/final/final.odb ;
+$(BUILD)/final/final.def $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).spef: $(BUILD)/final/final.odb ;
 
 # GDS: the DEF merged with the cells' layouts, the fake macros left empty
 GDS_RUN = klayout -zz
@@ -173,6 +173,39 @@ $(BUILD)/final/final.gds: $(BUILD)/final/final.def flow/gds.py $(KIT_INPUTS)
 	$(GDS_RUN) -rd def_file=$< -rd kit_file=$(KIT_DIR)/kit.tcl -rd out_file=$@ -r flow/gds.py > $(@D)/gds.log 2>&1 \
 	  || { tail -20 $(@D)/gds.log; exit 1; }
 	@grep -E '^gds:' $(@D)/gds.log
+
+# hand-off views: abstract, a timing model per corner, and copies of the final layout, netlist, parasitics and SDCs
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEW_COPIES := $(addprefix $(VIEWS)/$(TOP),.gds .v .spef _func.sdc _shift.sdc)
+
+views: $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(VIEW_COPIES)
+
+# the chip drives the ports itself, and a driving cell in the SDC would be counted into every arc of the model
+$(BUILD)/views_run/func.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+	! grep -q set_driving_cell $@ && ! cmp -s $< $@
+
+# one session a corner, since with several loaded every model takes the slow clock-to-output
+$(VIEWS)/$(TOP)_%.lib: $(BUILD)/final/final.odb $(BUILD)/final/$(TOP).spef $(BUILD)/views_run/func.sdc \
+  flow/common.tcl flow/views.tcl $(KIT_INPUTS)
+	@mkdir -p $(@D) $(BUILD)/views_run/$*
+	$(call timed,CORNER=$* THREADS=4 VIEWS_SDC=$(BUILD)/views_run/func.sdc $(PNR_RUN) flow/views.tcl \
+	  > $(BUILD)/views_run/$*/views.log 2>&1 || { tail -30 $(BUILD)/views_run/$*/views.log; exit 1; },views_run/$*)
+	@grep -E '^views:' $(BUILD)/views_run/$*/views.log
+
+# the abstract is written in the slow corner's session
+$(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP)_SS.lib ;
+
+$(VIEWS)/$(TOP).gds: $(BUILD)/final/final.gds
+$(VIEWS)/$(TOP).v: $(BUILD)/final/$(TOP).v
+$(VIEWS)/$(TOP).spef: $(BUILD)/final/$(TOP).spef
+$(VIEWS)/$(TOP)_func.sdc: $(SDC_FUNC)
+$(VIEWS)/$(TOP)_shift.sdc: $(SDC_SHIFT)
+$(VIEW_COPIES):
+	@mkdir -p $(@D)
+	cp $< $@
 
 # the whole level from kit set-up to GDS, then sign-off and the own checks
 SIGNOFF_OUT ?= build/signoff_$(notdir $(BUILD))
