@@ -161,3 +161,6 @@ constraints without the input driving cells, so that no arc carries the
 driver's delay twice when the chip times the block. The SRAM macros have
 typical views only, and the block's arcs that pass through them are
 estimates.
+
+``make views`` builds them from the final stage's database into ``views/``
+under the build folder (``build/genoa_phv/views/`` by default).
