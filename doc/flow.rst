@@ -200,7 +200,10 @@ capacitance at global route is 131.17 pF against 128.25 pF extracted
 (+2.27%, within 5%), and the slack of 1,304 endpoints (the 1,000 worst at
 either) lies from -75.0 to +25.7 ps of the extracted slack, mean -20.2 ps,
 with 525 over 25 ps. The worst lie behind the write-back port
-(``u_writeback.buffer_hit``, ``wb_ready``). The slack requirement is not met.
+(``u_writeback.buffer_hit``, ``wb_ready``), and most of the misses are
+``dp_data`` outputs (311 of the 518 among the 1,000 worst at global route) and
+deparser registers (131), where global route is the pessimistic side. The slack
+requirement is not met.
 
 Stage margins
 -------------
