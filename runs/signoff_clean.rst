@@ -26,7 +26,6 @@ The sign-off command passed every check that applied:
            note: the deck ran on 75 of the die's 374 windows; --seed draws others
    PASS  lvs          7 of 7 items passed, 651 s
    PASS  mutants      2 of 2 items passed, 2480 s
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    SIGNOFF PASS genoa_phv: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 The clone had no locked limits beside it, so the lock check did not apply in
