@@ -68,7 +68,8 @@
       "+test=saturate",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+   "+test=wb_order_apb_core_reset"
     ]
   },
   "spec": "doc/plan.rst",
