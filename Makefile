@@ -120,7 +120,7 @@ $(BUILD)/cts/cts.def: $(BUILD)/cts/cts.odb ;
 # global route with repair
 grt: $(BUILD)/grt/grt.odb
 
-GRT_SCRIPTS := flow/common.tcl flow/settings/route.tcl flow/grt.tcl flow/clock_report.tcl
+GRT_SCRIPTS := flow/common.tcl flow/settings/route.tcl flow/grt.tcl flow/clock_report.tcl flow/estimate.tcl
 
 $(BUILD)/grt/grt.odb: $(call stamp,$(BUILD)/cts/cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(GRT_SCRIPTS)) $(KIT_INPUTS)
 	@mkdir -p $(@D)

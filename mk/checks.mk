@@ -3,6 +3,10 @@ CHECK_RUN ?= $(BUILD)
 CHECK_OUT ?= build/checks/$(notdir $(CHECK_RUN))
 CHECK_THREADS ?= 4
 CHECK_RUN_NAME ?= $(CHECK_RUN)
+# --clock-only keeps the signal values that the run used, and --signal-run says where they were fitted
+FIT_RC_ARGS ?=
+# --keep TABLE lets the larger margins of an earlier table stand
+MARGIN_ARGS ?=
 CHECK_KIT = $(CHECK_RUN)/kit/kit.tcl
 CHECK_LAYER_RC = $(CHECK_RUN)/kit/layer_rc.tcl
 CHECK_SDC = constraints/$(TOP)_func.sdc
@@ -14,6 +18,7 @@ PLACE_DB ?= $(CHECK_RUN)/place/place.odb
 PLACE_CHECK_DEF ?= $(CHECK_RUN)/place/place.def
 CTS_DB ?= $(CHECK_RUN)/cts/cts.odb
 GRT_DB ?= $(CHECK_RUN)/grt/grt.odb
+GRT_DEF ?= $(CHECK_RUN)/grt/grt.def
 FINAL_DEF ?= $(CHECK_RUN)/final/final.def
 SIGNOFF_REPORT ?= $(or $(SIGNOFF_OUT),build/signoff_$(notdir $(CHECK_RUN)))/report.json
 
@@ -28,9 +33,9 @@ FITTED_RC := scripts/layer_rc_fitted.tcl
 # in OpenROAD, as sign-off does
 EXTRACT_RUN = openroad -no_splash -no_init -exit
 stage_timing = mkdir -p $(@D) && KIT=$(CHECK_KIT) LAYER_RC=$(CHECK_LAYER_RC) SDC=$(CHECK_SDC) DESIGN=$(2) TOP=$(TOP) \
-  PARASITICS=$(3) CLOCKS=$(4) OUT=$(@D) THREADS=$(CHECK_THREADS) $(1) scripts/stage_timing.tcl > $(@D)/timing.log 2>&1 \
+  PARASITICS='$(3)' CLOCKS=$(4) OUT=$(@D) THREADS=$(CHECK_THREADS) $(1) scripts/stage_timing.tcl > $(@D)/timing.log 2>&1 \
   || { tail -20 $(@D)/timing.log; exit 1; }; test -f $@ && grep '^stage_timing:' $(@D)/timing.log
-TIMING_SCRIPTS := scripts/stage_timing.tcl scripts/load_design.tcl
+TIMING_SCRIPTS := scripts/stage_timing.tcl scripts/load_design.tcl flow/estimate.tcl
 
 $(CHECK_OUT)/synthesis/done: $(SYNTH_NETLIST) $(TIMING_SCRIPTS)
 	$(call stage_timing,$(PNR_RUN),$<,repaired,ideal)
@@ -43,6 +48,11 @@ $(CHECK_OUT)/clock_tree/done: $(CTS_DB) $(TIMING_SCRIPTS)
 
 $(CHECK_OUT)/global_route/done: $(GRT_DB) $(TIMING_SCRIPTS)
 	$(call stage_timing,$(PNR_RUN),$<,global_route,propagated)
+
+# the same global-route parasitics timed by OpenROAD, as the extracted layout is, so that the correlation compares
+# wires alone: on output ports whose delay counts from a register's clock pin the two timers differ by up to 35 ps
+$(CHECK_OUT)/global_route_sta/done: $(CHECK_OUT)/global_route/done $(GRT_DEF)
+	$(call stage_timing,$(EXTRACT_RUN),$(GRT_DEF),$(CHECK_OUT)/global_route/nets.spef $(CHECK_OUT)/global_route/clock_nets.spef,propagated)
 
 $(CHECK_OUT)/final/done: $(FINAL_DEF) $(TIMING_SCRIPTS)
 	$(call stage_timing,$(EXTRACT_RUN),$<,extract,propagated)
@@ -69,8 +79,9 @@ check-key-latency:
 	python3 scripts/check_targets.py key-latency --report $(SIGNOFF_REPORT)
 
 # global-route slack and capacitance against extraction
-check-rc: $(CHECK_OUT)/global_route/done $(CHECK_OUT)/final/done
-	python3 scripts/fit_rc.py check --estimate $(CHECK_OUT)/global_route --extracted $(CHECK_OUT)/final \
+check-rc: $(CHECK_OUT)/global_route/done $(CHECK_OUT)/global_route_sta/done $(CHECK_OUT)/final/done
+	python3 scripts/fit_rc.py check --estimate $(CHECK_OUT)/global_route --estimate-timing $(CHECK_OUT)/global_route_sta \
+	  --extracted $(CHECK_OUT)/final \
 	  --layer-rc $(CHECK_LAYER_RC) --fitted $(FITTED_RC)
 
 # slack lost from each stage to sign-off, against the committed margins
@@ -80,11 +91,11 @@ check-margins: $(foreach stage,synthesis placement clock_tree global_route final
 # the two results, written from a routed run for committing
 fit-rc: $(CHECK_OUT)/global_route/done $(CHECK_OUT)/final/done
 	python3 scripts/fit_rc.py fit --estimate $(CHECK_OUT)/global_route --extracted $(CHECK_OUT)/final \
-	  --start $(CHECK_LAYER_RC) --run "$(CHECK_RUN_NAME)" --out $(FITTED_RC)
+	  --start $(CHECK_LAYER_RC) --run "$(CHECK_RUN_NAME)" --out $(FITTED_RC) $(FIT_RC_ARGS)
 
 measure-margins: $(foreach stage,synthesis placement clock_tree global_route final,$(CHECK_OUT)/$(stage)/done)
 	python3 scripts/stage_margins.py measure --signoff $(CHECK_OUT)/final --stage $(STAGE_TIMING) \
-	  --run "$(CHECK_RUN_NAME)" --table $(MARGIN_TABLE)
+	  --run "$(CHECK_RUN_NAME)" --table $(MARGIN_TABLE) $(MARGIN_ARGS)
 
 # each check must fail on its bad input
 expect_fail = status=0; $(1) > $(2) 2>&1 || status=$$?; grep -E '^FAIL|passed,' $(2); \

@@ -125,10 +125,13 @@ def read_wire_lengths(path):
 
 
 def read_layer_rc(path):
+    """Signal values of each layer, the via lines, and the clock values of each layer where the file gives them."""
     values = {}
+    clock = {}
     other = []
     for line in Path(path).read_text().splitlines():
         match = re.match(r"\s*set_layer_rc\s+-layer\s+(\S+)\s+(.*)$", line)
+        clock_match = re.match(r"\s*set\s+clock_rc\((\w+)\)\s+\{\s*(\S+)\s+(\S+)\s*\}\s*$", line)
         if match:
             entry = {}
             for key in ("resistance", "capacitance"):
@@ -136,11 +139,45 @@ def read_layer_rc(path):
                 if found:
                     entry[key] = float(found.group(1))
             values[match.group(1)] = entry
+        elif clock_match:
+            clock[clock_match.group(1)] = {"resistance": float(clock_match.group(2)),
+                                           "capacitance": float(clock_match.group(3))}
         elif re.match(r"\s*set_layer_rc\s+-via", line):
             other.append(line.strip())
+        elif "clock_rc" in line:
+            raise ValueError(f"{path}: unparsed line {line.strip()!r}")
     if not values:
         raise ValueError(f"{path} sets no layer values")
-    return values, other
+    return values, other, clock
+
+
+def read_wire_rc(path):
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$", line)
+        if match:
+            return {"resistance": float(match.group(1)), "capacitance": float(match.group(2))}
+    raise ValueError(f"{path} sets no signal wire values")
+
+
+def read_clock_nets(folder):
+    path = folder / "clock_nets.txt"
+    names = {plain(line.strip()) for line in path.read_text().splitlines() if line.strip()}
+    if not names:
+        raise ValueError(f"{path}: no clock nets")
+    return names
+
+
+def read_estimate(folder):
+    """Parasitics of each net at global route: signal nets from nets.spef, and clock nets from clock_nets.spef,
+    which the estimate writes with the clock values."""
+    nets = read_spef(folder / "nets.spef")
+    clocks = read_clock_nets(folder)
+    clock_values = read_spef(folder / "clock_nets.spef")
+    missing = clocks - clock_values.keys()
+    if missing:
+        raise ValueError(f"{folder}/clock_nets.spef lacks {len(missing)} clock nets, such as {sorted(missing)[0]}")
+    nets.update({name: clock_values[name] for name in clocks})
+    return nets, clocks
 
 
 def read_endpoints(folder):
@@ -175,19 +212,10 @@ def solve(matrix, target, layers, start, held):
     return {}
 
 
-def fit(args, results):
-    estimate = timing_folder(args.estimate)
-    extracted = timing_folder(args.extracted)
-    require_one_run(estimate, extracted)
-    lengths = read_wire_lengths(estimate / "wire_length.csv")
-    estimated = read_spef(estimate / "nets.spef")
-    actual = read_spef(extracted / "nets.spef")
-    start, vias = read_layer_rc(args.start)
-
-    nets = sorted(n for n in lengths.keys() & estimated.keys() & actual.keys() if sum(lengths[n].values()) > 0)
-    if len(nets) < 0.9 * len(actual):
-        raise ValueError(f"only {len(nets)} of {len(actual)} extracted nets have a global route")
-    layers = [layer for layer in start if any(layer in lengths[n] for n in nets[:1])]
+def fit_group(nets, lengths, estimated, actual, start):
+    """Scales of each layer's capacitance and resistance for one group of nets, from the values that its estimate
+    used."""
+    layers = [layer for layer in start if "capacitance" in start[layer] and start[layer]["capacitance"] > 1e-6]
     matrix = numpy.array([[lengths[n].get(layer, 0.0) for layer in layers] for n in nets])
     totals = matrix.sum(axis=0)
     share = totals / totals.sum()
@@ -196,7 +224,7 @@ def fit(args, results):
     # The estimate measures its own lengths, which differ from the report's, so each net's estimated capacitance is
     # split over the layers in proportion to the starting values times the reported lengths, and a scale for each
     # layer is fitted to the extracted wire capacitance.
-    start_c = numpy.array([start[layer].get("capacitance", 0.0) for layer in layers])
+    start_c = numpy.array([start[layer]["capacitance"] for layer in layers])
     start_r = numpy.array([start[layer]["resistance"] for layer in layers])
     by_layer_c = matrix * start_c
     stretch = numpy.array([estimated[n][0] for n in nets]) / numpy.maximum(by_layer_c.sum(axis=1), 1e-12)
@@ -222,25 +250,60 @@ def fit(args, results):
 
     after_c = estimate_c @ numpy.array([scale_c.get(layer, 1.0) for layer in layers])
     after_r = estimate_r @ numpy.array([scale_r.get(layer, 1.0) for layer in layers]) + via_r
-    print(f"fit_rc: {len(nets)} nets, wire capacitance {capacitance.sum() / 1e3:.2f} pF extracted, "
-          f"{estimate_c.sum() / 1e3:.2f} pF estimated with the starting values, {after_c.sum() / 1e3:.2f} pF fitted")
-    print(f"fit_rc: resistance {sum(actual[n][1] for n in nets):.0f} kohm extracted, "
-          f"{sum(estimated[n][1] for n in nets):.0f} estimated, {after_r.sum():.0f} fitted")
-    print("layer  share   r start  r fitted   c start  c fitted  (kohm/um, fF/um)")
-    for layer, part in zip(layers, share):
-        print(f"{layer:5} {100 * part:5.1f}%  {start[layer].get('resistance', 0):8.5f}  "
-              f"{values[layer].get('resistance', 0):8.5f}  {start[layer].get('capacitance', 0):8.5f}  "
-              f"{values[layer].get('capacitance', 0):8.5f}")
+    summary = (f"{len(nets)} nets, wire capacitance {capacitance.sum() / 1e3:.2f} pF extracted, "
+               f"{estimate_c.sum() / 1e3:.2f} pF estimated, {after_c.sum() / 1e3:.2f} pF fitted; resistance "
+               f"{sum(actual[n][1] for n in nets):.0f} kohm extracted, {sum(estimated[n][1] for n in nets):.0f} "
+               f"estimated, {after_r.sum():.0f} fitted")
+    return values, dict(zip(layers, share)), dict(zip(layers, totals)), summary
+
+
+def fit(args, results):
+    estimate = timing_folder(args.estimate)
+    extracted = timing_folder(args.extracted)
+    require_one_run(estimate, extracted)
+    lengths = read_wire_lengths(estimate / "wire_length.csv")
+    estimated, clocks = read_estimate(estimate)
+    actual = read_spef(extracted / "nets.spef")
+    start, vias, start_clock = read_layer_rc(args.start)
+
+    nets = sorted(n for n in lengths.keys() & estimated.keys() & actual.keys() if sum(lengths[n].values()) > 0)
+    if len(nets) < 0.9 * len(actual):
+        raise ValueError(f"only {len(nets)} of {len(actual)} extracted nets have a global route")
+
+    # clock nets are fitted apart, since the global route draws the tree's leaf nets much longer than the router
+    # does; an estimate made without clock values started the clock nets from the signal values
+    signal_nets = [n for n in nets if n not in clocks]
+    clock_nets = [n for n in nets if n in clocks]
+    if len(clock_nets) < 0.9 * len(clocks):
+        raise ValueError(f"only {len(clock_nets)} of {len(clocks)} clock nets are extracted and routed")
+    values, share, totals, summary = fit_group(signal_nets, lengths, estimated, actual, start)
+    print(f"fit_rc: signal nets: {summary}")
+    if args.clock_only:
+        values = start
+        print("fit_rc: the signal values are kept as the run used them")
+    clock_start = {layer: start_clock.get(layer, start[layer]) for layer in start}
+    clock_values, clock_share, _, clock_summary = fit_group(clock_nets, lengths, estimated, actual, clock_start)
+    print(f"fit_rc: clock nets: {clock_summary}")
+    print("layer  share  r start  r fitted  c start  c fitted   clock share  r start  r fitted  c start  c fitted")
+    for layer in share:
+        print(f"{layer:5} {100 * share[layer]:5.1f}% {start[layer]['resistance']:8.5f} "
+              f"{values[layer]['resistance']:8.5f} {start[layer]['capacitance']:8.5f} "
+              f"{values[layer]['capacitance']:8.5f}   {100 * clock_share[layer]:5.1f}%     "
+              f"{clock_start[layer]['resistance']:8.5f} {clock_values[layer]['resistance']:8.5f} "
+              f"{clock_start[layer]['capacitance']:8.5f} {clock_values[layer]['capacitance']:8.5f}")
 
     # the estimate before placement routes nothing, so it takes the layers' mean weighted by routed length
-    signal_layers = [layer for layer, part in zip(layers, share) if part >= FIT_SHARE]
-    weights = {layer: totals[layers.index(layer)] for layer in signal_layers}
+    weights = {layer: totals[layer] for layer in share if share[layer] >= FIT_SHARE}
     mean = {key: sum(values[layer][key] * weight for layer, weight in weights.items()) / sum(weights.values())
             for key in ("resistance", "capacitance")}
+    if args.clock_only:
+        mean = read_wire_rc(args.start)
 
     lines = ["# generated by scripts/fit_rc.py: OpenRCX extraction of a routed layout against its global route,",
-             f"# {len(nets)} nets; layers under {100 * FIT_SHARE:.0f}% of the routed length keep the kit's values",
-             f"# run: {args.run}", ""]
+             f"# {len(signal_nets)} signal and {len(clock_nets)} clock nets; layers under {100 * FIT_SHARE:.0f}% of a "
+             "group's routed length keep their starting values",
+             f"# run: {args.run}" + (f", clock values only; signal values {args.signal_run}" if args.clock_only
+                                      else ""), ""]
     for layer, entry in values.items():
         words = [f"set_layer_rc -layer {layer}"]
         for key in ("resistance", "capacitance"):
@@ -250,6 +313,10 @@ def fit(args, results):
     lines += vias
     lines.append(f"set_wire_rc -signal -resistance {mean['resistance']:.6g} -capacitance {mean['capacitance']:.6g}")
     lines.append(f"set_wire_rc -clock -layer {args.clock_layer}")
+    lines += ["", "# clock nets at global route, resistance and capacitance"]
+    for layer in share:
+        lines.append(f"set clock_rc({layer}) {{{clock_values[layer]['resistance']:.6g} "
+                     f"{clock_values[layer]['capacitance']:.6g}}}")
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text("\n".join(lines) + "\n")
     results.check(True, "fit:written", f"{args.out}")
@@ -260,16 +327,24 @@ def fit(args, results):
 def correlate(args, results):
     estimate = timing_folder(args.estimate)
     extracted = timing_folder(args.extracted)
+    timing = timing_folder(args.estimate_timing) if args.estimate_timing else estimate
     require_one_run(estimate, extracted)
+    require_one_run(timing, extracted)
 
     # the worst endpoints at either, so that an estimate that hides a failing path fails too
-    early = read_endpoints(estimate)
+    early = read_endpoints(timing)
     late = read_endpoints(extracted)
     common = early.keys() & late.keys()
     if len(common) < 0.95 * len(late):
         raise ValueError(f"only {len(common)} of {len(late)} extracted endpoints are timed at global route")
     worst = set(sorted(common, key=late.get)[:args.worst]) | set(sorted(common, key=early.get)[:args.worst])
     differences = {name: early[name] - late[name] for name in worst}
+    if timing != estimate:
+        own = read_endpoints(estimate)
+        spread = sorted(own[name] - late[name] for name in worst if name in own)
+        print(f"flow's timer on the same endpoints: global route minus extracted {spread[0]:+.1f} to {spread[-1]:+.1f} "
+              f"ps, mean {sum(spread) / len(spread):+.1f}, {sum(abs(d) > args.slack_ps for d in spread)} over "
+              f"{args.slack_ps:.0f} ps (not judged)")
     far = sorted((n for n, d in differences.items() if abs(d) > args.slack_ps), key=lambda n: -abs(differences[n]))
     spread = sorted(differences.values())
     results.check(not far, "correlation:slack",
@@ -286,16 +361,19 @@ def correlate(args, results):
         if not fitted_path.is_file():
             results.check(False, "correlation:fitted", f"no fitted values at {fitted_path}; the run used the kit's")
         else:
-            used, _ = read_layer_rc(args.layer_rc)
-            fitted, _ = read_layer_rc(fitted_path)
+            used, _, used_clock = read_layer_rc(args.layer_rc)
+            fitted, _, fitted_clock = read_layer_rc(fitted_path)
             differ = [layer for layer in fitted if any(
                 abs(used.get(layer, {}).get(key, -1.0) - value) > 1e-6 * max(abs(value), 1e-12)
                 for key, value in fitted[layer].items())]
+            differ += [f"clock {layer}" for layer in fitted_clock.keys() | used_clock.keys() if any(
+                abs(used_clock.get(layer, {}).get(key, -1.0) - fitted_clock.get(layer, {}).get(key, -2.0)) > 1e-6
+                * max(abs(fitted_clock.get(layer, {}).get(key, 1.0)), 1e-12) for key in ("resistance", "capacitance"))]
             results.check(not differ, "correlation:fitted",
                           f"the run estimated with {fitted_path}" if not differ else
                           f"{args.layer_rc} differs from {fitted_path} on {' '.join(differ)}")
 
-    estimated = read_spef(estimate / "nets.spef")
+    estimated, _ = read_estimate(estimate)
     actual = read_spef(extracted / "nets.spef")
     nets = estimated.keys() & actual.keys()
     if len(nets) < 0.95 * len(actual):
@@ -317,9 +395,12 @@ def main():
     command.add_argument("--start", required=True, help="the layer values that the run used")
     command.add_argument("--run", required=True, help="the run's name, for the file's heading")
     command.add_argument("--clock-layer", default="M5")
+    command.add_argument("--clock-only", action="store_true", help="fit the clock values and keep the signal values")
+    command.add_argument("--signal-run", default="as the run used them", help="where the kept signal values come from")
     command.add_argument("--out", required=True)
     command = commands.add_parser("check", help="global-route slack and capacitance against extraction")
     command.add_argument("--estimate", required=True, help="timing folder of the global-route stage")
+    command.add_argument("--estimate-timing", help="the same parasitics timed by the timer of the extracted layout")
     command.add_argument("--extracted", required=True, help="timing folder of the extracted final layout")
     command.add_argument("--worst", type=int, default=WORST_COUNT)
     command.add_argument("--slack-ps", type=float, default=SLACK_LIMIT_PS)

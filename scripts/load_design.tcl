@@ -60,7 +60,8 @@ switch -- $parasitics {
     if {![grt::have_routes]} {
       global_route -allow_congestion
     }
-    estimate_parasitics -global_routing -spef_file $out/nets.spef
+    source [file join [file dirname [info script]] .. flow estimate.tcl]
+    estimate_global_route $out $::env(LAYER_RC) $out/nets.spef
     report_wire_length -net * -global_route -verbose -file $out/wire_length.csv
   }
   extract {
@@ -70,10 +71,13 @@ switch -- $parasitics {
     read_spef $out/nets.spef
   }
   default {
-    if {![file exists $parasitics]} {
-      puts "load_design: no $parasitics"
-      exit 1
+    # SPEF files, read in order, so that a later file's nets replace the earlier one's
+    foreach file $parasitics {
+      if {![file exists $file]} {
+        puts "load_design: no $file"
+        exit 1
+      }
+      read_spef $file
     }
-    read_spef $parasitics
   }
 }
