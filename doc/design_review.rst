@@ -297,3 +297,57 @@ part.
        t + 2 and t + 5 must be dropped and counted in ``ERR_WB``, and the
        one at t + 6 (or t + 9) is the packet's own. ``ERR_WB`` and the
        deparsed data are checked exactly.
+
+Second review of the plan
+-------------------------
+
+A second review read the requirements and the plan and worked the cases below
+through it, without running anything. S1 held against the first completion
+rule, which did not say in which order write-backs complete, and S2 against
+the APB handshake, which held the read data while the acknowledge is high but
+did not say that a core reset leaves it alone. The RTL as frozen already
+behaved as the fixes state, so only the documents changed, and each case got a
+bench run. Sign-off runs both as one run, wb_order_apb_core_reset, because it
+takes twelve runs at most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - Write-back A writes both words of bank 0 and write-back B, accepted
+       next, one word of bank 1. With parser beats holding the write ports,
+       B could finish first and leave first, or both finish in one cycle and
+       a single-entry push lose a packet and its slot.
+     - high
+     - Write-backs complete in acceptance order. The bank queues hold one
+       write-back at a time, load the next only once drained, and complete
+       at most one a cycle. The interface states that a write-back of fewer
+       words never overtakes an earlier one.
+     - Bench run wb_order. 477 pairs (both words then one, the mirror, and
+       one bank shared) under continuous and gapped parser beats, with and
+       without deparse stalls. An order checker apart from the model tags
+       every write-back and fails any packet that leaves ahead of an
+       earlier write-back, and all 64 slots are taken and freed again.
+   * - S2
+     - A core reset that acts while the ``pclk`` side captures a read answer
+       resets the mask under it. If the answer followed the reset, a capture
+       could return a mixture of old and reset values, and zero-delay
+       simulation would not show it.
+     - high
+     - The read data and error bit are loaded when the ``clk`` side takes the
+       request, have no reset, and hold while the acknowledge is high. The
+       interface states that a reset after that edge changes neither
+       ``apb_prdata`` nor ``apb_pslverr``, and gives the edge at which a
+       request is seen as X + 2 or X + 3.
+     - Bench run apb_core_reset. A read of a mask written 0x0000FFFF, with
+       the fall of ``rst_n`` swept in 800 ps steps over the whole transfer
+       at four phases of ``pclk`` against ``clk``. Only 0x0000FFFF with
+       ``apb_pslverr`` low or zero with it high may return, the one that the
+       edges fix is checked exactly, and both must occur. A copy of the RTL
+       whose answer takes the reset fails it.

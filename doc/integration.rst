@@ -80,6 +80,16 @@ transfer in flight. A write whose request had already reached the ``clk``
 domain may still take effect, so software reads back a table row that it was
 writing when ``presetn`` fell.
 
+Traffic
+-------
+
+The block holds 64 packets. Once every slot is taken, ``prs_ready`` stays low
+until the deparser frees a slot, also for beats 1 and 2 of the packet that took
+the last slot. Slots are freed only as packets are written back and deparsed,
+so the stages must go on answering keys and sending write-backs for the packets
+already keyed while the parser is held. A stage that waits for the key of the
+held packet before it sends an earlier write-back stops the block.
+
 Port timing
 -----------
 

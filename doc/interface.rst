@@ -207,7 +207,7 @@ in that slot as it was.
 
 After its write-back the packet waits for the deparser. Packets are deparsed in
 the order in which their write-back beats were accepted, which may differ from
-key order. The deparser reads the vector after all write-back writes of the
+key order. A write-back that writes fewer words never overtakes an earlier one. The deparser reads the vector after all write-back writes of the
 packet have landed. The slot is free again once the deparser has read it.
 ``prs_ready`` is low while no slot is free and a beat 0 could not be taken.
 
@@ -271,14 +271,19 @@ register changes at one ``clk`` edge. A new request is raised only after the
 previous acknowledge has been seen low, so every transfer completes on its own
 acknowledge.
 
-The ``clk`` logic sees a request at the second ``clk`` edge after the slave
-raises it, or at the third when the first synchronizer flop samples the
-request as it changes. With E and R the edges of a core reset, a request that
-the ``clk`` logic sees at edges E + 3 to R + 3 (in reset, or at the first edge
-after it) is answered with ``apb_pslverr`` high, read data zero and no effect.
-A request seen at E + 2 or earlier, or at R + 4 or later, is served normally.
-A request raised in the ``clk`` cycle that ends at edge E, or in the one that
-ends at edge R + 1, can therefore get either outcome.
+Let X be the first ``clk`` edge after the slave raises a request. The ``clk``
+logic sees the request at edge X + 2, or at X + 3 when the first synchronizer
+flop samples the request as it changes. With E and R the edges of a core
+reset, a request that the ``clk`` logic sees at edges E + 3 to R + 3 (in reset,
+or at the first edge after it) is answered with ``apb_pslverr`` high, read data
+zero and no effect. A request seen at E + 2 or earlier, or at R + 4 or later, is
+served normally. A request with X = E or X = R + 1 can therefore get either
+outcome.
+
+The answer is fixed at the edge at which the ``clk`` logic sees the request. A
+core reset that comes later, while the answer crosses to ``pclk``, changes
+neither ``apb_prdata`` nor ``apb_pslverr``, so a read served before the reset
+returns the value that the register held before it.
 
 Where requests meet
 -------------------

@@ -118,7 +118,10 @@ wait for the parser to leave a gap of two cycles. The write-back therefore
 decodes each beat ahead into a write queue per bank, one entry per word, and
 each bank has a decoded write ready in each cycle that the parser leaves free.
 A write-back is complete when the last of its bank writes has issued, and
-write-backs complete in the order in which they were accepted. The deparse
+write-backs complete in the order in which they were accepted. The bank
+queues hold the words of one write-back at a time and load the next only once
+they have drained, so a write-back of one word cannot overtake an earlier one
+of many, and at most one write-back completes in a cycle. The deparse
 fetch reads into a second vector register whenever the key unit leaves the
 read port free, and the two words of one packet need not be read in adjacent
 cycles.
@@ -242,7 +245,10 @@ their reset values without an APB write or a packet.
 APB handshake (design review, R4). A transfer crosses from ``pclk`` to ``clk``
 by a four-phase request and acknowledge, each through ``phv_sync``, with the
 address and data held in the ``pclk`` domain while the request is high and the
-read data held in the ``clk`` domain while the acknowledge is high. The
+read data held in the ``clk`` domain while the acknowledge is high. The read
+data and the error bit are loaded in the cycle in which the ``clk`` side takes
+the request and have no reset, so a core reset cannot change an answer while
+the ``pclk`` side captures it. The
 acknowledge carries an error bit. The ``clk`` side answers every request, in
 reset too, because its acknowledge follows the synchronized request whatever
 the reset. A request that it sees while its logic is in reset gets the error
