@@ -120,7 +120,7 @@ $(BUILD)/cts/cts.def: $(BUILD)/cts/cts.odb ;
 # global route with repair
 grt: $(BUILD)/grt/grt.odb
 
-GRT_SCRIPTS := flow/common.tcl flow/settings/route.tcl flow/grt.tcl flow/clock_report.tcl flow/estimate.tcl
+GRT_SCRIPTS := flow/common.tcl flow/settings/route.tcl flow/grt.tcl flow/clock_report.tcl
 
 $(BUILD)/grt/grt.odb: $(call stamp,$(BUILD)/cts/cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(GRT_SCRIPTS)) $(KIT_INPUTS)
 	@mkdir -p $(@D)
@@ -218,7 +218,7 @@ signoff:
 	@status=0; signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) \
 	  > $(BUILD)/signoff.log 2>&1 || status=$$?; \
 	  grep -E '^(FAIL|ERROR) ' $(BUILD)/signoff.log || true; tail -1 $(BUILD)/signoff.log; \
-	  $(MAKE) own-checks || status=1; exit $$status
+	  $(MAKE) -k own-checks || status=1; exit $$status
 
 # layout pictures
 pictures: $(BUILD)/floorplan/floorplan.png $(BUILD)/gpl/gpl.png $(BUILD)/place/place.png \
