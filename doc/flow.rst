@@ -138,15 +138,18 @@ lengths, so each net's estimated capacitance is split over the layers in
 proportion to length times starting value, and one scale per layer is fitted
 by least squares to the extracted wire capacitance of every net. Resistance
 is fitted alike, after the estimate's via resistance is taken off. A layer
-that carries less than 1% of the routed length keeps its starting value, as
-does one whose fit comes out negative. The signal value for placement becomes
-the mean of the fitted layers weighted by routed length.
+that carries less than 1% of a group's routed length keeps its starting
+value, as does one whose fit comes out negative. Signal nets and clock nets
+are fitted apart. The signal value for placement becomes the mean of the
+fitted layers weighted by routed length.
 
 ``make fit-rc CHECK_RUN=...`` writes ``scripts/layer_rc_fitted.tcl``, which
-is committed with its generator and names its run. The values below were
-fitted on run pd_run2, the flow through detailed route with no router
+is committed with its generator and names its runs. The signal values below
+were fitted on run pd_run2, the flow through detailed route with no router
 violation left (75,831 nets). A fit on the run before it, pd_run1, gave values
-within 12% of these on every layer.
+within 12% of these on every layer. The kit set-up writes the committed values
+into ``kit/layer_rc.tcl`` in place of the platform's, so every stage estimates
+with them. ``signoff_clean`` was the first run to do so.
 
 ======== ====== =============== =============== =============== ===============
 Layer    Length Resistance      Resistance      Capacitance     Capacitance
@@ -161,49 +164,92 @@ M7       11.2%  12.5            15.9            0.147           0.169
 signal          32.3            26.4            0.173           0.168
 ======== ====== =============== =============== =============== ===============
 
-Once ``scripts/layer_rc_fitted.tcl`` is committed, the kit set-up writes its
-values into ``kit/layer_rc.tcl`` in place of the platform's, and every stage
-estimates with them. The run ``signoff_clean`` (``make signoff`` from a clean
-checkout of commit edd2a2a) is the first to do so.
+Clock nets
+~~~~~~~~~~
+
+The global route draws the clock tree's leaf nets about 55% longer than the
+router does (30.8 mm against 19.9 mm on ``signoff_clean``), where signal nets
+come out about 25% longer (860 mm against 690 mm), which the signal values
+absorb. With the signal values the clock nets got 5.32 pF against 4.36 pF
+extracted, and the tree 20 to 37 ps more latency than when routed. The clock
+nets (those marked as clock in the database, 1,048 on this block) therefore
+have values of their own, ``clock_rc`` in the fitted file. They were fitted on
+``signoff_clean`` with ``FIT_RC_ARGS=--clock-only``, which keeps the signal
+values:
+
+======== ====== =============== =============== =============== ===============
+Layer    Length Resistance      Resistance      Capacitance     Capacitance
+                signal (ohm/um) clock (ohm/um)  signal (fF/um)  clock (fF/um)
+======== ====== =============== =============== =============== ===============
+M2       24.0%  37.0            26.4            0.177           0.151
+M3       39.0%  34.2            33.3            0.159           0.125
+M4       16.5%  21.5            17.4            0.174           0.145
+M5       7.8%   19.6            19.0            0.168           0.138
+M6       6.6%   17.7            11.1            0.161           0.110
+M7       6.1%   15.9            12.5            0.169           0.163
+======== ====== =============== =============== =============== ===============
+
+``estimate_global_route`` (``flow/estimate.tcl``) estimates once with the
+clock values, keeps the clock nets in ``clock_nets.spef``, estimates again
+with the signal values and reads the clock nets back. The stage timing of the
+checks (``scripts/stage_timing.tcl``) calls it on the global-route database,
+so the correlation and the global-route margins use the clock values. The
+flow's global-route stage keeps the router's own estimate for its repairs and
+reports: with the clock nets read from a file the repair took every wire as
+extracted and lost its sizing pass (``runs/grt_clock_spef.rst``), and in the
+stage's session of six scenes the file did not reach the timing
+(``tools/README.rst``).
+
+Correlation
+~~~~~~~~~~~
 
 The specification requires that, on the final run, the global-route slack of
 the 1,000 worst setup endpoints lie within 25 ps of the extracted slack and
 the total net capacitance within 5%. ``make check-rc`` takes the 1,000 worst
 endpoints at global route and the 1,000 worst after extraction, so that an
 estimate that hides a failing path fails too. It also fails unless the run
-estimated with the committed values. The global route of pd_run2 was timed
-again with each set of values:
+estimated with the committed values.
 
-========================== ================== ==================== ============
-Global route timed with    Endpoints          Global route minus   Wire
-                                              extracted slack      capacitance
-========================== ================== ==================== ============
-starting values (the run)  1,217, 315 over    -120.5 to +58.6 ps,  +4.56%
-                           25 ps              median -14.1
-values fitted on pd_run1   1,225, 364 over    -116.9 to +48.1 ps   +2.99%
-                           25 ps
-values fitted on pd_run2   1,229, 378 over    -113.7 to +48.3 ps   +2.62%
-                           25 ps
-========================== ================== ==================== ============
+Both sides are timed in OpenROAD, the timer of sign-off, so that only the
+wires differ. The flow's own timer and OpenROAD time the same parasitics alike
+except at outputs whose delay counts from a register's clock pin, where
+OpenROAD gives the deparse outputs up to 35 ps more slack (``tools/README.rst``).
+That difference is a matter of timers, not of wires, and the check prints the
+figure with the flow's timer beside the one that it judges.
 
-The fit corrects the capacitance but not the slack, whose error does not lie
-in the layer values. With the same extracted parasitics the flow's timer and
-OpenROAD, which sign-off uses, agree to within 25 ps on all but 10 of these
-endpoints, so the error is the estimate's. On the worst paths the global route
-gives the clock 20 to 37 ps more latency than the routed tree, and gives some
-short nets twice their extracted capacitance (10.6 fF against 4.6 fF on one
-inverter of the path to ``scan_out[11]``), which slows their slews. Neither is
-a matter of one value per layer.
+========================== ================ ================== ==================== ============
+Estimate                   Run timed        Endpoints over     Global route minus   Wire
+                                            25 ps              extracted slack      capacitance
+========================== ================ ================== ==================== ============
+starting values, flow's    pd_run2          315 of 1,217       -120.5 to +58.6 ps,  +4.56%
+timer                                                          median -14.1
+values fitted on pd_run2,  signoff_clean    525 of 1,304       -75.0 to +25.7 ps,   +2.27%
+flow's timer                                                   mean -20.2
+the same, OpenROAD         signoff_clean    208 of 1,181       -75.2 to +26.3 ps,   +2.27%
+                                                               mean -12.9
+clock values, OpenROAD     signoff_clean    68 of 1,153        -72.2 to +27.8 ps,   +1.53%
+                                                               mean -6.5
+clock values, OpenROAD     grt_clock_spef   107 of 1,095       -60.3 to +22.8 ps,   +1.05%
+                                                               mean -6.3
+clock values, OpenROAD     signoff_clock_rc 68 of 1,153        -72.2 to +27.8 ps,   +1.53%
+                                                               mean -6.5
+========================== ================ ================== ==================== ============
 
-On ``signoff_clean``, which estimated with the fitted values, the total wire
-capacitance at global route is 131.17 pF against 128.25 pF extracted
-(+2.27%, within 5%), and the slack of 1,304 endpoints (the 1,000 worst at
-either) lies from -75.0 to +25.7 ps of the extracted slack, mean -20.2 ps,
-with 525 over 25 ps. The worst lie behind the write-back port
-(``u_writeback.buffer_hit``, ``wb_ready``), and most of the misses are
-``dp_data`` outputs (311 of the 518 among the 1,000 worst at global route) and
-deparser registers (131), where global route is the pessimistic side. The slack
-requirement is not met.
+The fourth row times the global route of ``signoff_clean`` again with the
+clock values, and ``signoff_clock_rc``, the final run, rebuilt that layout
+and gives the same figures. With the clock values the clock nets come to
+4.36 pF at global route, as extracted. With every clock net taken from the extraction instead, 59
+endpoints stayed over, so the clock values leave little to gain on the tree.
+The endpoints still over lie behind the write-back port and in the slot
+manager, on chains of small cells whose short nets global route overestimates
+net by net. Over all signal nets the estimate is 13% high on nets under 5 um
+and 4% low on nets over 80 um, and on one ``AO331x1`` output of a
+write-back path it gives 6.3 fF against 3.9 fF extracted. A fit weighted
+towards short nets moved the error to the other side (72 endpoints over, from
+-63.9 to +36.1 ps) and was not taken. One value per layer cannot follow an
+error that depends on each net's length and surroundings, and the slack
+requirement is not met after the three estimates above (the starting values,
+the fitted values and the clock values with one timer).
 
 Stage margins
 -------------
@@ -234,40 +280,57 @@ sign-off       final DEF, OpenRCX extraction, propagated clocks
 ============== ============================================================
 
 ``make measure-margins CHECK_RUN=...`` writes ``scripts/stage_margins.tsv``,
-which names its runs. With ``--keep`` the margins of an earlier table stand
-where they are larger, so the table covers every run measured. The margins
-below are the largest losses over pd_run2 and ``signoff_clean``; the other
-columns are of ``signoff_clean``:
+which names its runs. With ``MARGIN_ARGS="--keep TABLE"`` the margins of an
+earlier table stand where they are larger, so the table covers every run
+measured. The margins below are the largest losses over pd_run2,
+``signoff_clean`` (its global route timed both as the run made it and again
+with the clock values) and ``grt_clock_spef``. The other columns are of
+``grt_clock_spef``, the run measured last:
 
 ============== ============ ====== ========== ======== ===========================================
 Stage          Endpoints    Median 99%        Margin   Largest loss at
 ============== ============ ====== ========== ======== ===========================================
-synthesis      19,623 data  87.8   325.9      485 ps   a deparser vector register
-synthesis      95 gates     157.9  380.4      455 ps   enable of the key unit's gate
-placement      36,793 data  9.8    140.3      265 ps   a vector bank's write data
-placement      95 gates     123.7  288.8      290 ps   enable of the gather register's gate
-clock tree     36,793 data  -0.4   39.9       140 ps   a head bank's write data
-clock tree     95 gates     -2.2   9.4        50 ps    enable of a profile mask's gate
-global route   36,793 data  -3.2   13.2       60 ps    a head bank's write data
-global route   95 gates     -7.7   4.0        5 ps     enable of a key select row's gate
+synthesis      19,623 data  95.2   324.2      515 ps   a deparser vector register
+synthesis      95 gates     158.6  355.9      455 ps   enable of the key unit's gate
+placement      36,793 data  13.3   129.1      265 ps   a vector bank's write data
+placement      95 gates     121.9  289.7      290 ps   enable of the gather register's gate
+clock tree     36,793 data  -0.1   45.2       140 ps   a head bank's write data
+clock tree     95 gates     -3.3   12.6       50 ps    enable of a profile mask's gate
+global route   36,793 data  -1.6   14.7       60 ps    a head bank's write data
+global route   95 gates     -3.2   17.2       20 ps    enable of the gather register's gate
 ============== ============ ====== ========== ======== ===========================================
 
 Losses are in ps. Synthesis has no scan inputs yet, so it has fewer
 endpoints. The largest losses before the tree lie at the clock gates, whose
 enables lose the tree's depth, and at the registers and SRAM pins behind the
 ports. Most endpoints lose far less, as the median and the 99th percentile
-show.
+show. The global-route margin of the gates rose from 5 to 20 ps with the
+clock values, because global route no longer overestimates the leaves that
+launch into the enables.
 
 ``make check-margins`` holds every endpoint of a run to the committed
-margins. Held to the margins of pd_run1 (460, 380, 70 and 50 ps for the data
-endpoints), pd_run2 failed at synthesis (478.5 ps), at the clock tree (139.0
-ps, 940 endpoints over) and at global route (58.6 ps, 5 endpoints over); the
-floorplan and the clock tree differed between those two runs. Held to the
-margins of pd_run2 alone, ``signoff_clean`` failed at synthesis (one endpoint,
-484.5 ps against 480) and at the global-route clock gates (19 enables, up to
-4.0 ps against 0). Against the table above it passes, but that table includes
-its own losses, so the margins have been seen to hold on only one run that did
-not set them (pd_run2 against pd_run1, which failed).
+margins. Each run so far that did not set the margins broke them:
+
+================ =========================== =================================================
+Run              Held to the margins of      Result
+================ =========================== =================================================
+pd_run2          pd_run1                     synthesis 478.5 ps against 460, clock tree
+                                             139.0 against 70 (940 endpoints), global route
+                                             58.6 against 50 (5 endpoints); floorplan and
+                                             tree differed
+signoff_clean    pd_run2                     synthesis 484.5 ps against 480 (one endpoint),
+                                             global-route gates 4.0 against 0 (19 enables)
+grt_clock_spef   pd_run2 and signoff_clean   synthesis 513.3 ps against 485 (one endpoint);
+                                             every other class within its margin
+================ =========================== =================================================
+
+The synthesis margin is set by one deparser register (``vector_b[562]``),
+whose loss follows the slack of the final layout rather than the estimate.
+The final run, ``signoff_clock_rc``, passes every class (synthesis 484.5 ps
+against 515, the placement gates 288.8 against 290), but it rebuilt the
+layout of ``signoff_clean``, whose losses are in the table, so it does not
+test the margins. The requirement that the final run hold margins that it did
+not set is not met.
 
 Own checks
 ----------
@@ -313,21 +376,22 @@ endpoints, taken at either global route or extraction, with the extracted
 slack, and the total wire capacitance of every net found in both. The margin
 check holds every endpoint of every stage to its class margin.
 
-Results of the checks on ``signoff_clean``, the run of ``make signoff`` from a
-clean checkout of commit edd2a2a:
+Results of the checks on ``signoff_clock_rc``, the run of ``make signoff``
+from a clean checkout of commit d7c57af, which rebuilt the layout of
+``signoff_clean`` exactly:
 
 =================== ============================ ===================================================
 Target              Run                          Result
 =================== ============================ ===================================================
-insertion delay     signoff_clean, extracted     262.1 to 308.9 ps over 17,087 sinks; passes
-outline             signoff_clean, floorplan and die 211.680 x 162.810 um, 1.3002 to 1, the same
-                    final                        at the end; passes
-utilization         signoff_clean floorplan      47.91% of a 206.064 x 158.490 um core; passes
-SLVT share          signoff_clean, placed and    244 of 67,655 cells (0.4%) placed, 403 of 76,101
+insertion delay     signoff_clock_rc, extracted  262.1 to 308.9 ps over 17,087 sinks; passes
+outline             signoff_clock_rc, floorplan  die 211.680 x 162.810 um, 1.3002 to 1, the same
+                    and final                    at the end; passes
+utilization         signoff_clock_rc floorplan   47.91% of a 206.064 x 158.490 um core; passes
+SLVT share          signoff_clock_rc, placed and 244 of 67,655 cells (0.4%) placed, 403 of 76,101
                     final                        (0.5%) final; passes
-key latency         signoff_clean sign-off       5 cycles; passes
-RC correlation      signoff_clean, fitted values 525 of 1,304 endpoints over 25 ps, capacitance
-                                                 +2.27%; fails on slack
-stage margins       signoff_clean                passes against the table above, which includes
-                                                 its own losses; fails against pd_run2's alone
+key latency         signoff_clock_rc sign-off    5 cycles; passes
+RC correlation      signoff_clock_rc, signal and 68 of 1,153 endpoints over 25 ps, capacitance
+                    clock values                 +1.53%; fails on slack
+stage margins       signoff_clock_rc             passes against the table above, which includes
+                                                 the losses of this layout
 =================== ============================ ===================================================

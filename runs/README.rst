@@ -3,13 +3,15 @@ Runs
 
 Runs of the block, each made from the flow as committed then. The sizing and
 placement runs used ``BUILD=build/genoa_phv``, the layout runs from the clock
-tree on ``BUILD=build/pd``, and the last row is ``make signoff`` in a fresh
-clone. Slacks are the worst over both modes: setup at SS, hold over SS, TT
-and FF. Up to the route they are the flow's own estimates, from there on
-extracted, and the sign-off's where the stage says so. Overflow is the global
-route's, counted against the capacity left after the 0.25 reserve on every
-signal layer. Area is that of the cells, taps and macros, and utilization
-counts it over the core (32,659 um2 at 24 containers).
+tree on ``BUILD=build/pd``, and the last three rows are ``make signoff`` in a
+fresh clone. ``grt_clock_spef`` was stopped after the sign-off's timing
+checks, and ``signoff_clock_rc`` rebuilt the layout of ``signoff_clean``.
+Slacks are the worst over both modes: setup at SS, hold over SS, TT and FF. Up
+to the route they are the flow's own estimates, from there on extracted, and
+the sign-off's where the stage says so. Overflow is the global route's,
+counted against the capacity left after the 0.25 reserve on every signal
+layer. Area is that of the cells, taps and macros, and utilization counts it
+over the core (32,659 um2 at 24 containers).
 
 ==================== ============== ========== ======== ========= ========== ========= ============ =============
 Run                  Stage reached  WNS (ps)   TNS (ps) Hold (ps) Overflow   DRC       Utilization  Area (um2)
@@ -23,6 +25,8 @@ Run                  Stage reached  WNS (ps)   TNS (ps) Hold (ps) Overflow   DRC
 `eco_first`_         ECO, checks    +22.2      0        +7.0      184        0         52.9%        17,277
 `signoff_final`_     checks         +114.5     0        +6.0      83         0 (0)     52.3%        17,081
 `signoff_clean`_     sign-off PASS  +114.5     0        +6.0      98         0 (0)     52.2%        17,045
+`grt_clock_spef`_    sign-off slack +109.1     0        +5.9      98         \-        52.2%        17,041
+`signoff_clock_rc`_  sign-off PASS  +114.5     0        +6.0      98         0 (0)     52.2%        17,045
 ==================== ============== ========== ======== ========= ========== ========= ============ =============
 
 The sizing row gives the synthesized cell area at 24 containers (9,478 um2)
@@ -39,12 +43,14 @@ sign-off deck outside the rules that stock blocks break too.
 .. _eco_first: eco_first.rst
 .. _signoff_final: signoff_final.rst
 .. _signoff_clean: signoff_clean.rst
+.. _grt_clock_spef: grt_clock_spef.rst
+.. _signoff_clock_rc: signoff_clock_rc.rst
 .. _r01_sizing: r01_sizing.rst
 .. _r02_place_n24: r02_place_n24.rst
 
 .. image:: signoff_clean.png
    :width: 640
 
-The picture is the signed-off layout (run ``signoff_clean``), signal wires
-without the power grid. ``final.png`` is the layout of ``signoff_final`` and
-``route_clean.png`` the first clean route.
+The picture is the signed-off layout (runs ``signoff_clean`` and
+``signoff_clock_rc``), signal wires without the power grid. ``final.png`` is
+the layout of ``signoff_final`` and ``route_clean.png`` the first clean route.

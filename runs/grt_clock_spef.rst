@@ -5,8 +5,8 @@ Clock values read into the global-route repair
 with clock values for the global-route estimate. The global route draws the
 tree's leaf nets about 55% longer than the router does (30.8 mm against 19.9
 mm on signoff_clean), where signal nets come out about 25% longer, so the
-signal values gave the clock nets 22% too much capacitance (5.30 pF against
-4.34 pF extracted) and the tree 20 to 37 ps too much latency. The stage
+signal values gave the clock nets 22% too much capacitance (5.32 pF against
+4.36 pF extracted) and the tree 20 to 37 ps too much latency. The stage
 therefore estimated the clock nets once with their own values, kept them in a
 SPEF file, estimated again with the signal values and read the file back, and
 the repairs of the stage ran on that. The run was stopped once the sign-off's
@@ -36,6 +36,7 @@ register (``u_deparser.vector_b[562]``) lost 513.3 ps against the 485 ps
 margin, because the final layout was weaker.
 
 The repair now runs on the router's own estimate, as before, and the clock
-values serve the stage's reports and the correlation only (commit d7c57af).
+values serve only the stage timing of the checks, that is the correlation and
+the global-route margins (``signoff_clock_rc``).
 The sign-off checks after timing (clocks, power, drop, gate-level
 simulation, DRC, mutants) did not run on this layout.
