@@ -217,27 +217,30 @@ OpenROAD gives the deparse outputs up to 35 ps more slack (``tools/README.rst``)
 That difference is a matter of timers, not of wires, and the check prints the
 figure with the flow's timer beside the one that it judges.
 
-========================== ================ ================== ==================== ============
-Estimate                   Run timed        Endpoints over     Global route minus   Wire
-                                            25 ps              extracted slack      capacitance
-========================== ================ ================== ==================== ============
-starting values, flow's    pd_run2          315 of 1,217       -120.5 to +58.6 ps,  +4.56%
-timer                                                          median -14.1
-values fitted on pd_run2,  signoff_clean    525 of 1,304       -75.0 to +25.7 ps,   +2.27%
-flow's timer                                                   mean -20.2
-the same, OpenROAD         signoff_clean    208 of 1,181       -75.2 to +26.3 ps,   +2.27%
-                                                               mean -12.9
-clock values, OpenROAD     signoff_clean    68 of 1,153        -72.2 to +27.8 ps,   +1.53%
-                                                               mean -6.5
-clock values, OpenROAD     grt_clock_spef   107 of 1,095       -60.3 to +22.8 ps,   +1.05%
-                                                               mean -6.3
-clock values, OpenROAD     signoff_clock_rc 68 of 1,153        -72.2 to +27.8 ps,   +1.53%
-                                                               mean -6.5
-========================== ================ ================== ==================== ============
+========================== ==================== ================== ==================== ============
+Estimate                   Run timed            Endpoints over     Global route minus   Wire
+                                                25 ps              extracted slack      capacitance
+========================== ==================== ================== ==================== ============
+starting values, flow's    pd_run2              315 of 1,217       -120.5 to +58.6 ps,  +4.56%
+timer                                                              median -14.1
+values fitted on pd_run2,  signoff_clean        525 of 1,304       -75.0 to +25.7 ps,   +2.27%
+flow's timer                                                       mean -20.2
+the same, OpenROAD         signoff_clean        208 of 1,181       -75.2 to +26.3 ps,   +2.27%
+                                                                   mean -12.9
+clock values, OpenROAD     signoff_clean        68 of 1,153        -72.2 to +27.8 ps,   +1.53%
+                                                                   mean -6.5
+clock values, OpenROAD     grt_clock_spef       107 of 1,095       -60.3 to +22.8 ps,   +1.05%
+                                                                   mean -6.3
+clock values, OpenROAD     signoff_clock_rc     68 of 1,153        -72.2 to +27.8 ps,   +1.53%
+                                                                   mean -6.5
+clock values, OpenROAD     signoff_hold_margin  68 of 1,154        -72.2 to +27.7 ps,   +1.46%
+                                                                   mean -6.4
+========================== ==================== ================== ==================== ============
 
 The fourth row times the global route of ``signoff_clean`` again with the
-clock values, and ``signoff_clock_rc``, the final run, rebuilt that layout
-and gives the same figures. With the clock values the clock nets come to
+clock values. ``signoff_clock_rc`` rebuilt that layout and gives the same
+figures, and the final run, ``signoff_hold_margin``, shares its global route
+and differs only after the ECO. With the clock values the clock nets come to
 4.36 pF at global route, as extracted. With every clock net taken from the extraction instead, 59
 endpoints stayed over, so the clock values leave little to gain on the tree.
 The endpoints still over lie behind the write-back port and in the slot
@@ -246,7 +249,9 @@ net by net. Over all signal nets the estimate is 13% high on nets under 5 um
 and 4% low on nets over 80 um, and on one ``AO331x1`` output of a
 write-back path it gives 6.3 fF against 3.9 fF extracted. A fit weighted
 towards short nets moved the error to the other side (72 endpoints over, from
--63.9 to +36.1 ps) and was not taken. One value per layer cannot follow an
+-63.9 to +36.1 ps), and the router's other estimate, from gcell centres as
+OpenROAD makes it, did worse (226 over, capacitance +4.32%). Neither was
+taken. One value per layer cannot follow an
 error that depends on each net's length and surroundings, and the slack
 requirement is not met after the three estimates above (the starting values,
 the fitted values and the clock values with one timer).
@@ -326,11 +331,13 @@ grt_clock_spef   pd_run2 and signoff_clean   synthesis 513.3 ps against 485 (one
 
 The synthesis margin is set by one deparser register (``vector_b[562]``),
 whose loss follows the slack of the final layout rather than the estimate.
-The final run, ``signoff_clock_rc``, passes every class (synthesis 484.5 ps
-against 515, the placement gates 288.8 against 290), but it rebuilt the
-layout of ``signoff_clean``, whose losses are in the table, so it does not
-test the margins. The requirement that the final run hold margins that it did
-not set is not met.
+``signoff_clock_rc`` passes every class but rebuilt the layout of
+``signoff_clean``, so it does not test the margins. The final run,
+``signoff_hold_margin``, passes every class too (synthesis 484.8 ps against
+515, the placement gates 288.8 against 290). Its final layout, with 1,374
+hold buffers from the ECO, is in no run of the table. However, every stage
+before the ECO is that of ``signoff_clean``, so the test is a weak one, and
+the requirement is still listed as open.
 
 Own checks
 ----------
@@ -376,22 +383,20 @@ endpoints, taken at either global route or extraction, with the extracted
 slack, and the total wire capacitance of every net found in both. The margin
 check holds every endpoint of every stage to its class margin.
 
-Results of the checks on ``signoff_clock_rc``, the run of ``make signoff``
-from a clean checkout of commit d7c57af, which rebuilt the layout of
-``signoff_clean`` exactly:
+Results of the checks on ``signoff_hold_margin``, the final run, ``make
+signoff`` from a clean checkout of commit a580c69:
 
 =================== ============================ ===================================================
 Target              Run                          Result
 =================== ============================ ===================================================
-insertion delay     signoff_clock_rc, extracted  262.1 to 308.9 ps over 17,087 sinks; passes
-outline             signoff_clock_rc, floorplan  die 211.680 x 162.810 um, 1.3002 to 1, the same
-                    and final                    at the end; passes
-utilization         signoff_clock_rc floorplan   47.91% of a 206.064 x 158.490 um core; passes
-SLVT share          signoff_clock_rc, placed and 244 of 67,655 cells (0.4%) placed, 403 of 76,101
-                    final                        (0.5%) final; passes
-key latency         signoff_clock_rc sign-off    5 cycles; passes
-RC correlation      signoff_clock_rc, signal and 68 of 1,153 endpoints over 25 ps, capacitance
-                    clock values                 +1.53%; fails on slack
-stage margins       signoff_clock_rc             passes against the table above, which includes
-                                                 the losses of this layout
+insertion delay     extracted                    262.1 to 308.9 ps over 17,087 sinks; passes
+outline             floorplan and final          die 211.680 x 162.810 um, 1.3002 to 1, the same
+                                                 at the end; passes
+utilization         floorplan                    47.91% of a 206.064 x 158.490 um core; passes
+SLVT share          placed and final             244 of 67,655 cells (0.4%) placed, 403 of 77,475
+                                                 (0.5%) final; passes
+key latency         sign-off report              5 cycles; passes
+RC correlation      signal and clock values      68 of 1,154 endpoints over 25 ps, capacitance
+                                                 +1.46%; fails on slack
+stage margins       every stage                  passes; the stages before the ECO set the margins
 =================== ============================ ===================================================

@@ -174,3 +174,9 @@ estimates.
 
 ``make views`` builds them from the final stage's database into ``views/``
 under the build folder (``build/genoa_phv/views/`` by default).
+
+Inside the block every hold check keeps at least 10 ps at every corner in the
+flow's timing (+9.8 ps at FF in sign-off), because flat timing at the chip
+level can read hold inside a block several ps worse than the block's own
+timing does. Hold paths that cross the block's ports are the chip's to close
+against the timing model.

@@ -3,7 +3,7 @@ Runs
 
 Runs of the block, each made from the flow as committed then. The sizing and
 placement runs used ``BUILD=build/genoa_phv``, the layout runs from the clock
-tree on ``BUILD=build/pd``, and the last three rows are ``make signoff`` in a
+tree on ``BUILD=build/pd``, and the last four rows are ``make signoff`` in a
 fresh clone. ``grt_clock_spef`` was stopped after the sign-off's timing
 checks, and ``signoff_clock_rc`` rebuilt the layout of ``signoff_clean``.
 Slacks are the worst over both modes: setup at SS, hold over SS, TT and FF. Up
@@ -13,21 +13,22 @@ counted against the capacity left after the 0.25 reserve on every signal
 layer. Area is that of the cells, taps and macros, and utilization counts it
 over the core (32,659 um2 at 24 containers).
 
-==================== ============== ========== ======== ========= ========== ========= ============ =============
-Run                  Stage reached  WNS (ps)   TNS (ps) Hold (ps) Overflow   DRC       Utilization  Area (um2)
-==================== ============== ========== ======== ========= ========== ========= ============ =============
-`r01_sizing`_        synthesis      \-         \-       \-        \-         \-        \-           14,276
-`r02_place_n24`_     placement      +44.2      0        \-        0          \-        49.9%        16,296
-`cts_sram_clock`_    clock tree     +65.5      0        +9.2      \-         \-        52.2%        17,048
-`grt_port_strips`_   global route   +96.9      0        +5.6      549        \-        52.2%        17,048
-`route_pin_tracks`_  detailed route +108.2     0        +8.2      156        1,089     51.9%        16,950
-`signoff_first`_     sign-off       +20.5      0        +7.0      184        0 (243)   52.8%        17,244
-`eco_first`_         ECO, checks    +22.2      0        +7.0      184        0         52.9%        17,277
-`signoff_final`_     checks         +114.5     0        +6.0      83         0 (0)     52.3%        17,081
-`signoff_clean`_     sign-off PASS  +114.5     0        +6.0      98         0 (0)     52.2%        17,045
-`grt_clock_spef`_    sign-off slack +109.1     0        +5.9      98         \-        52.2%        17,041
-`signoff_clock_rc`_  sign-off PASS  +114.5     0        +6.0      98         0 (0)     52.2%        17,045
-==================== ============== ========== ======== ========= ========== ========= ============ =============
+========================= ============== ========== ======== ========= ========== ========= ============ =============
+Run                      Stage reached  WNS (ps)   TNS (ps) Hold (ps) Overflow   DRC       Utilization  Area (um2)
+========================= ============== ========== ======== ========= ========== ========= ============ =============
+`r01_sizing`_            synthesis      \-         \-       \-        \-         \-        \-           14,276
+`r02_place_n24`_         placement      +44.2      0        \-        0          \-        49.9%        16,296
+`cts_sram_clock`_        clock tree     +65.5      0        +9.2      \-         \-        52.2%        17,048
+`grt_port_strips`_       global route   +96.9      0        +5.6      549        \-        52.2%        17,048
+`route_pin_tracks`_      detailed route +108.2     0        +8.2      156        1,089     51.9%        16,950
+`signoff_first`_         sign-off       +20.5      0        +7.0      184        0 (243)   52.8%        17,244
+`eco_first`_             ECO, checks    +22.2      0        +7.0      184        0         52.9%        17,277
+`signoff_final`_         checks         +114.5     0        +6.0      83         0 (0)     52.3%        17,081
+`signoff_clean`_         sign-off PASS  +114.5     0        +6.0      98         0 (0)     52.2%        17,045
+`grt_clock_spef`_        sign-off slack +109.1     0        +5.9      98         \-        52.2%        17,041
+`signoff_clock_rc`_      sign-off PASS  +114.5     0        +6.0      98         0 (0)     52.2%        17,045
+`signoff_hold_margin`_   sign-off PASS  +114.1     0        +9.8      98         0 (0)     52.5%        17,154
+========================= ============== ========== ======== ========= ========== ========= ============ =============
 
 The sizing row gives the synthesized cell area at 24 containers (9,478 um2)
 with the 4,798 um2 of macros, before scan flops and taps; its record gives the
@@ -45,12 +46,15 @@ sign-off deck outside the rules that stock blocks break too.
 .. _signoff_clean: signoff_clean.rst
 .. _grt_clock_spef: grt_clock_spef.rst
 .. _signoff_clock_rc: signoff_clock_rc.rst
+.. _signoff_hold_margin: signoff_hold_margin.rst
 .. _r01_sizing: r01_sizing.rst
 .. _r02_place_n24: r02_place_n24.rst
 
-.. image:: signoff_clean.png
+.. image:: signoff_hold_margin.png
    :width: 640
 
-The picture is the signed-off layout (runs ``signoff_clean`` and
-``signoff_clock_rc``), signal wires without the power grid. ``final.png`` is
-the layout of ``signoff_final`` and ``route_clean.png`` the first clean route.
+The picture is the signed-off layout of the final run
+(``signoff_hold_margin``), signal wires without the power grid.
+``signoff_clean.png`` is the layout of ``signoff_clean`` and
+``signoff_clock_rc``, ``final.png`` that of ``signoff_final`` and
+``route_clean.png`` the first clean route.
