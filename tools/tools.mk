@@ -5,6 +5,9 @@ SYNTH_RUN = gatesyn $(SYNTH_SCRIPT)
 # floorplan, placement and repair: laypnr, which takes OpenROAD's Tcl
 PNR_RUN = laypnr -exit
 
+# the router's own commands and options, behind procs that the stage scripts call
+export PNR_PROCS := tools/pnr.tcl
+
 # lines of the router's log that sum up congestion
 PNR_CONGESTION = ^Total .*%|Tightest area
 
