@@ -71,7 +71,7 @@ $(BUILD)/synth/synth.v: $(call stamp,$(RTL) $(SDC_FUNC) $(SYNTH_SCRIPT)) $(KIT_I
 # floorplan, macros, pins, taps, grid and scan swap
 floorplan: $(BUILD)/floorplan/floorplan.odb
 
-FLOORPLAN_SCRIPTS := flow/common.tcl flow/settings/floorplan.tcl flow/floorplan.tcl flow/macros.tcl \
+FLOORPLAN_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/floorplan.tcl flow/floorplan.tcl flow/macros.tcl \
   flow/pins.tcl flow/port_regions.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl
 
 $(BUILD)/floorplan/floorplan.odb: $(call stamp,$(BUILD)/synth/synth.v $(SDC_FUNC) $(FLOORPLAN_SCRIPTS)) $(KIT_INPUTS)
@@ -84,7 +84,7 @@ $(BUILD)/floorplan/floorplan.def: $(BUILD)/floorplan/floorplan.odb ;
 # global placement with the scan chains stitched
 gpl: $(BUILD)/gpl/gpl.odb
 
-GPL_SCRIPTS := flow/common.tcl flow/settings/place.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/pins.tcl
+GPL_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/place.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/pins.tcl
 
 $(BUILD)/gpl/gpl.odb: $(call stamp,$(BUILD)/floorplan/floorplan.odb $(SDC_FUNC) $(GPL_SCRIPTS)) $(KIT_INPUTS)
 	@mkdir -p $(@D)
@@ -96,7 +96,7 @@ $(BUILD)/gpl/gpl.def $(BUILD)/gpl/$(TOP).v: $(BUILD)/gpl/gpl.odb ;
 # repair and detailed placement
 place: $(BUILD)/place/place.odb
 
-PLACE_SCRIPTS := flow/common.tcl flow/settings/place.tcl flow/place.tcl
+PLACE_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/place.tcl flow/place.tcl
 
 $(BUILD)/place/place.odb: $(call stamp,$(BUILD)/gpl/gpl.odb $(SDC_FUNC) $(PLACE_SCRIPTS)) $(KIT_INPUTS)
 	@mkdir -p $(@D)
@@ -108,7 +108,7 @@ $(BUILD)/place/place.def: $(BUILD)/place/place.odb ;
 # clock tree, then repair of both modes at every corner
 cts: $(BUILD)/cts/cts.odb
 
-CTS_SCRIPTS := flow/common.tcl flow/settings/floorplan.tcl flow/settings/cts.tcl flow/cts.tcl flow/clock_report.tcl
+CTS_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/floorplan.tcl flow/settings/cts.tcl flow/cts.tcl flow/clock_report.tcl
 
 $(BUILD)/cts/cts.odb: $(call stamp,$(BUILD)/place/place.odb $(SDC_FUNC) $(SDC_SHIFT) $(CTS_SCRIPTS)) $(KIT_INPUTS)
 	@mkdir -p $(@D)
@@ -120,7 +120,7 @@ $(BUILD)/cts/cts.def: $(BUILD)/cts/cts.odb ;
 # global route with repair
 grt: $(BUILD)/grt/grt.odb
 
-GRT_SCRIPTS := flow/common.tcl flow/settings/route.tcl flow/grt.tcl flow/clock_report.tcl
+GRT_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/route.tcl flow/grt.tcl flow/clock_report.tcl
 
 $(BUILD)/grt/grt.odb: $(call stamp,$(BUILD)/cts/cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(GRT_SCRIPTS)) $(KIT_INPUTS)
 	@mkdir -p $(@D)
@@ -132,7 +132,7 @@ $(BUILD)/grt/grt.def: $(BUILD)/grt/grt.odb ;
 # fillers and detailed route
 route: $(BUILD)/route/route.odb
 
-ROUTE_SCRIPTS := flow/common.tcl flow/settings/route.tcl flow/drt.tcl
+ROUTE_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/route.tcl flow/drt.tcl
 
 $(BUILD)/route/route.odb: $(call stamp,$(BUILD)/grt/grt.odb $(ROUTE_SCRIPTS)) $(KIT_INPUTS)
 	@mkdir -p $(@D)
@@ -144,7 +144,7 @@ $(BUILD)/route/route.def: $(BUILD)/route/route.odb ;
 # ECO on the routed database: limits, the scan enable tree included, then timing on extracted wires
 eco: $(BUILD)/eco/eco.odb
 
-ECO_SCRIPTS := flow/common.tcl flow/settings/route.tcl flow/settings/eco.tcl flow/eco.tcl flow/clock_report.tcl
+ECO_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/route.tcl flow/settings/eco.tcl flow/eco.tcl flow/clock_report.tcl
 
 $(BUILD)/eco/eco.odb: $(call stamp,$(BUILD)/route/route.odb $(SDC_FUNC) $(SDC_SHIFT) $(ECO_SCRIPTS)) $(KIT_INPUTS)
 	@mkdir -p $(@D)
@@ -155,7 +155,7 @@ $(BUILD)/eco/eco.odb: $(call stamp,$(BUILD)/route/route.odb $(SDC_FUNC) $(SDC_SH
 FINAL_FROM ?= eco/eco.odb
 final: $(BUILD)/final/final.odb
 
-FINAL_SCRIPTS := flow/common.tcl flow/final.tcl flow/clock_report.tcl
+FINAL_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/final.tcl flow/clock_report.tcl
 
 $(BUILD)/final/final.odb: $(call stamp,$(BUILD)/$(FINAL_FROM) $(SDC_FUNC) $(SDC_SHIFT) $(FINAL_SCRIPTS)) $(KIT_INPUTS)
 	@mkdir -p $(@D)
@@ -189,7 +189,7 @@ $(BUILD)/views_run/func.sdc: $(SDC_FUNC)
 
 # one session a corner, since with several loaded every model takes the slow clock-to-output
 $(VIEWS)/$(TOP)_%.lib: $(BUILD)/final/final.odb $(BUILD)/final/$(TOP).spef $(BUILD)/views_run/func.sdc \
-  flow/common.tcl flow/views.tcl $(KIT_INPUTS)
+  flow/common.tcl $(PNR_PROCS) flow/views.tcl $(KIT_INPUTS)
 	@mkdir -p $(@D) $(BUILD)/views_run/$*
 	$(call timed,CORNER=$* THREADS=4 VIEWS_SDC=$(BUILD)/views_run/func.sdc $(PNR_RUN) flow/views.tcl \
 	  > $(BUILD)/views_run/$*/views.log 2>&1 || { tail -30 $(BUILD)/views_run/$*/views.log; exit 1; },views_run/$*)
