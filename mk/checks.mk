@@ -5,8 +5,8 @@ CHECK_THREADS ?= 4
 CHECK_RUN_NAME ?= $(CHECK_RUN)
 # --clock-only keeps the signal values that the run used, and --signal-run says where they were fitted
 FIT_RC_ARGS ?=
-# --keep TABLE lets the larger margins of an earlier table stand
-MARGIN_ARGS ?=
+# global-route estimate of the stage timing, for the run's row in the losses table
+MARGIN_ESTIMATE ?= clock
 CHECK_KIT = $(CHECK_RUN)/kit/kit.tcl
 CHECK_LAYER_RC = $(CHECK_RUN)/kit/layer_rc.tcl
 CHECK_SDC = constraints/$(TOP)_func.sdc
@@ -27,6 +27,7 @@ SRAM_CLOCK_PINS := 14
 
 # committed results of the correlation, and the run they were taken from
 MARGIN_TABLE := scripts/stage_margins.tsv
+MARGIN_LOSSES := scripts/stage_losses.tsv
 FITTED_RC := scripts/layer_rc_fitted.tcl
 
 # each stage is timed by the flow's own tool, as the flow saw it, and the final layout is extracted and timed
@@ -52,14 +53,15 @@ $(CHECK_OUT)/global_route/done: $(GRT_DB) $(TIMING_SCRIPTS)
 # the same global-route parasitics timed by OpenROAD, as the extracted layout is, so that the correlation compares
 # wires alone: on output ports whose delay counts from a register's clock pin the two timers differ by up to 35 ps
 $(CHECK_OUT)/global_route_sta/done: $(CHECK_OUT)/global_route/done $(GRT_DEF)
-	$(call stage_timing,$(EXTRACT_RUN),$(GRT_DEF),$(CHECK_OUT)/global_route/nets.spef $(CHECK_OUT)/global_route/clock_nets.spef,propagated)
+	$(call stage_timing,$(EXTRACT_RUN),$(GRT_DEF),$(CHECK_OUT)/global_route/nets.spef $(CHECK_OUT)/global_route/short_nets.spef \
+	  $(CHECK_OUT)/global_route/clock_nets.spef,propagated)
 
 $(CHECK_OUT)/final/done: $(FINAL_DEF) $(TIMING_SCRIPTS)
 	$(call stage_timing,$(EXTRACT_RUN),$<,extract,propagated)
 
 STAGE_TIMING := $(foreach stage,synthesis placement clock_tree global_route,$(stage)=$(CHECK_OUT)/$(stage))
 
-.PHONY: check-insertion check-outline check-slvt check-key-latency check-rc check-margins fit-rc measure-margins \
+.PHONY: check-insertion check-outline check-slvt check-key-latency check-rc rc-path-changes check-margins fit-rc measure-margins derive-margins \
   check-insertion-bad check-outline-bad check-slvt-bad check-key-latency-bad check-rc-bad check-margins-bad
 
 # core clock insertion delay at SS, on the extracted final layout
@@ -82,7 +84,26 @@ check-key-latency:
 check-rc: $(CHECK_OUT)/global_route/done $(CHECK_OUT)/global_route_sta/done $(CHECK_OUT)/final/done
 	python3 scripts/fit_rc.py check --estimate $(CHECK_OUT)/global_route --estimate-timing $(CHECK_OUT)/global_route_sta \
 	  --extracted $(CHECK_OUT)/final \
-	  --layer-rc $(CHECK_LAYER_RC) --fitted $(FITTED_RC)
+	  --layer-rc $(CHECK_LAYER_RC) --fitted $(FITTED_RC) --far-out $(CHECK_OUT)/rc_far/endpoints.txt
+
+# whether the endpoints that the RC check misses had their paths changed after global route (repair in
+# detailed routing, the ECO's hold buffers), which no estimate can foresee
+path_cells = mkdir -p $(3) && KIT=$(CHECK_KIT) LAYER_RC=$(CHECK_LAYER_RC) SDC=$(CHECK_SDC) DESIGN=$(1) TOP=$(TOP) \
+  PARASITICS='$(2)' CLOCKS=propagated OUT=$(3) THREADS=$(CHECK_THREADS) ENDPOINTS=$(CHECK_OUT)/rc_far/endpoints.txt \
+  $(EXTRACT_RUN) scripts/path_cells.tcl > $(3)/paths.log 2>&1 || { tail -20 $(3)/paths.log; exit 1; }
+
+rc-path-changes: $(CHECK_OUT)/global_route/done $(CHECK_OUT)/global_route_sta/done $(CHECK_OUT)/final/done
+	rm -f $(CHECK_OUT)/rc_far/endpoints.txt && mkdir -p $(CHECK_OUT)/rc_far
+	python3 scripts/fit_rc.py check --estimate $(CHECK_OUT)/global_route --estimate-timing $(CHECK_OUT)/global_route_sta \
+	  --extracted $(CHECK_OUT)/final --far-out $(CHECK_OUT)/rc_far/endpoints.txt > $(CHECK_OUT)/rc_far/check.log || true
+	test -f $(CHECK_OUT)/rc_far/endpoints.txt
+	@if [ ! -s $(CHECK_OUT)/rc_far/endpoints.txt ]; then echo "path_changes: no endpoint over the limit"; exit 0; fi; \
+	  $(call path_cells,$(GRT_DEF),$(CHECK_OUT)/global_route/nets.spef $(CHECK_OUT)/global_route/short_nets.spef \
+	    $(CHECK_OUT)/global_route/clock_nets.spef,$(CHECK_OUT)/rc_far/global_route) && \
+	  $(call path_cells,$(FINAL_DEF),$(CHECK_OUT)/final/nets.spef,$(CHECK_OUT)/rc_far/final) && \
+	  python3 scripts/path_changes.py --endpoints $(CHECK_OUT)/rc_far/endpoints.txt \
+	    --estimate-paths $(CHECK_OUT)/rc_far/global_route/path_cells.tsv --extracted-paths $(CHECK_OUT)/rc_far/final/path_cells.tsv \
+	    --estimate-def $(GRT_DEF) --extracted-def $(FINAL_DEF) --out $(CHECK_OUT)/rc_far/changes.tsv
 
 # slack lost from each stage to sign-off, against the committed margins
 check-margins: $(foreach stage,synthesis placement clock_tree global_route final,$(CHECK_OUT)/$(stage)/done)
@@ -95,7 +116,11 @@ fit-rc: $(CHECK_OUT)/global_route/done $(CHECK_OUT)/final/done
 
 measure-margins: $(foreach stage,synthesis placement clock_tree global_route final,$(CHECK_OUT)/$(stage)/done)
 	python3 scripts/stage_margins.py measure --signoff $(CHECK_OUT)/final --stage $(STAGE_TIMING) \
-	  --run "$(CHECK_RUN_NAME)" --table $(MARGIN_TABLE) $(MARGIN_ARGS)
+	  --run "$(CHECK_RUN_NAME)" --estimate $(MARGIN_ESTIMATE) --losses $(MARGIN_LOSSES)
+
+# margins from every run in the losses table, with the allowance for movement between runs
+derive-margins:
+	python3 scripts/stage_margins.py derive --losses $(MARGIN_LOSSES) --table $(MARGIN_TABLE)
 
 # each check must fail on its bad input
 expect_fail = status=0; $(1) > $(2) 2>&1 || status=$$?; grep -E '^FAIL|passed,' $(2); \
@@ -134,5 +159,5 @@ check-margins-bad:
 	  --stage $(foreach stage,synthesis placement clock_tree global_route,$(stage)=$(MARGIN_CASE)/$(stage).tsv),\
 	  build/checks/stage_margins_exceeded.log,margins:placement)
 
-own-checks: check-insertion check-outline check-slvt check-key-latency check-rc check-margins \
+own-checks: check-insertion check-outline check-slvt check-key-latency check-rc rc-path-changes check-margins \
   check-insertion-bad check-outline-bad check-slvt-bad check-key-latency-bad check-rc-bad check-margins-bad

@@ -167,10 +167,12 @@ def read_clock_nets(folder):
     return names
 
 
-def read_estimate(folder):
-    """Parasitics of each net at global route: signal nets from nets.spef, and clock nets from clock_nets.spef,
-    which the estimate writes with the clock values."""
+def read_estimate(folder, short=False):
+    """Parasitics of each net at global route: signal nets from nets.spef, nets within 5 um from short_nets.spef
+    when asked, and clock nets from clock_nets.spef, which the estimate writes with the clock values."""
     nets = read_spef(folder / "nets.spef")
+    if short:
+        nets.update(read_spef(folder / "short_nets.spef"))
     clocks = read_clock_nets(folder)
     clock_values = read_spef(folder / "clock_nets.spef")
     missing = clocks - clock_values.keys()
@@ -346,6 +348,9 @@ def correlate(args, results):
               f"ps, mean {sum(spread) / len(spread):+.1f}, {sum(abs(d) > args.slack_ps for d in spread)} over "
               f"{args.slack_ps:.0f} ps (not judged)")
     far = sorted((n for n, d in differences.items() if abs(d) > args.slack_ps), key=lambda n: -abs(differences[n]))
+    if args.far_out:
+        Path(args.far_out).parent.mkdir(parents=True, exist_ok=True)
+        Path(args.far_out).write_text("".join(f"{name}\n" for name in far))
     spread = sorted(differences.values())
     results.check(not far, "correlation:slack",
                   f"{len(worst)} endpoints (the {args.worst} worst at either), global route minus extracted "
@@ -373,7 +378,7 @@ def correlate(args, results):
                           f"the run estimated with {fitted_path}" if not differ else
                           f"{args.layer_rc} differs from {fitted_path} on {' '.join(differ)}")
 
-    estimated, _ = read_estimate(estimate)
+    estimated, _ = read_estimate(estimate, short=True)
     actual = read_spef(extracted / "nets.spef")
     nets = estimated.keys() & actual.keys()
     if len(nets) < 0.95 * len(actual):
@@ -407,6 +412,7 @@ def main():
     command.add_argument("--cap-pct", type=float, default=CAP_LIMIT_PCT)
     command.add_argument("--layer-rc", help="the layer values that the run used")
     command.add_argument("--fitted", help="the committed fit, which the run must have used")
+    command.add_argument("--far-out", help="file for the endpoints over the slack limit, one a line")
     args = parser.parse_args()
 
     results = Results()
