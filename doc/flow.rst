@@ -284,37 +284,86 @@ global route   database after global routing, wires from the route and
 sign-off       final DEF, OpenRCX extraction, propagated clocks
 ============== ============================================================
 
-``make measure-margins CHECK_RUN=...`` writes ``scripts/stage_margins.tsv``,
-which names its runs. With ``MARGIN_ARGS="--keep TABLE"`` the margins of an
-earlier table stand where they are larger, so the table covers every run
-measured. The margins below are the largest losses over pd_run2,
-``signoff_clean`` (its global route timed both as the run made it and again
-with the clock values) and ``grt_clock_spef``. The other columns are of
-``grt_clock_spef``, the run measured last:
+``make measure-margins CHECK_RUN=... CHECK_RUN_NAME=...`` enters a run's
+largest loss in each class as a row of ``scripts/stage_losses.tsv``, and
+``make derive-margins`` writes the margins from that table into
+``scripts/stage_margins.tsv``. The runs measured, in order:
 
-============== ============ ====== ========== ======== ===========================================
-Stage          Endpoints    Median 99%        Margin   Largest loss at
-============== ============ ====== ========== ======== ===========================================
-synthesis      19,623 data  95.2   324.2      515 ps   a deparser vector register
-synthesis      95 gates     158.6  355.9      455 ps   enable of the key unit's gate
-placement      36,793 data  13.3   129.1      265 ps   a vector bank's write data
-placement      95 gates     121.9  289.7      290 ps   enable of the gather register's gate
-clock tree     36,793 data  -0.1   45.2       140 ps   a head bank's write data
-clock tree     95 gates     -3.3   12.6       50 ps    enable of a profile mask's gate
-global route   36,793 data  -1.6   14.7       60 ps    a head bank's write data
-global route   95 gates     -3.2   17.2       20 ps    enable of the gather register's gate
-============== ============ ====== ========== ======== ===========================================
+==================== ========= ========= ========= ========= ========= =========
+Stage and class      pd_run2   signoff   signoff   grt_clock signoff   Largest
+                               _clean    _clean,   _spef     _hold
+                                         clock               _margin
+                                         values
+==================== ========= ========= ========= ========= ========= =========
+synthesis, data      478.5     484.5               513.3     484.8     513.3
+synthesis, gates     454.5     380.4               355.9     380.4     454.5
+placement, data      263.6     184.1               175.4     184.1     263.6
+placement, gates     289.3     288.8               289.7     288.8     289.7
+clock tree, data     139.0     72.0                82.2      72.2      139.0
+clock tree, gates    49.2      9.4                 12.6      9.7       49.2
+global route, data   58.6      54.5      56.6      46.6      56.3      58.6
+global route, gates  -3.2      4.0       16.7      17.2      16.7      17.2
+==================== ========= ========= ========= ========= ========= =========
 
-Losses are in ps. Synthesis has no scan inputs yet, so it has fewer
-endpoints. The largest losses before the tree lie at the clock gates, whose
-enables lose the tree's depth, and at the registers and SRAM pins behind the
-ports. Most endpoints lose far less, as the median and the 99th percentile
-show. The global-route margin of the gates rose from 5 to 20 ps with the
-clock values, because global route no longer overestimates the leaves that
-launch into the enables.
+Losses are in ps. The first two runs timed global route with the signal values
+on every net, and the later ones with the clock nets' own values, so the third
+column times the global route of ``signoff_clean`` again. The rows of the first
+four runs are the largest losses of the tables committed with those runs.
+Synthesis has no scan inputs yet, so it has fewer endpoints (19,623 against
+36,793 data endpoints, and 95 gate enables at every stage).
+
+A margin taken as the largest loss so far was broken by each run that did not
+set it, so every margin carries an allowance for the movement between runs.
+The movement of a class is how far an added run raised the largest loss of
+the runs before it. Global-route losses are compared only within one
+estimate, since a change of estimate is not a movement between runs:
+
+==================== =================== ======================================
+Run added            Rises               Largest loss before it
+==================== =================== ======================================
+signoff_clean        synthesis data      478.5 to 484.5 ps (+6.0)
+                     global-route gates  -3.2 to 4.0 ps (+7.2), signal values
+grt_clock_spef       synthesis data      484.5 to 513.3 ps (+28.8)
+                     placement gates     289.3 to 289.7 ps (+0.4)
+                     global-route gates  16.7 to 17.2 ps (+0.5), clock values
+signoff_hold_margin  none
+==================== =================== ======================================
+
+The largest rise is 28.8 ps, so the allowance is 30 ps for every class, and
+each margin is the largest loss plus 30 ps, rounded up to 5 ps. A rise of
+that size came from a run whose ECO differed (``grt_clock_spef`` repaired on
+extracted clock nets and padded hold with 1,251 buffers), and a class with
+less history cannot be given a smaller one on evidence:
+
+============== ============ ============ ======== ===========================================
+Stage          Class        Largest loss Margin   Largest loss at
+============== ============ ============ ======== ===========================================
+synthesis      data         513.3        545 ps   a deparser vector register
+synthesis      gates        454.5        485 ps   enable of the key unit's gate
+placement      data         263.6        295 ps   a parser input register
+placement      gates        289.7        320 ps   enable of the gather register's gate
+clock tree     data         139.0        170 ps   a parser input register
+clock tree     gates        49.2         80 ps    enable of the packer's record gate
+global route   data         58.6         90 ps    a write-back buffer register
+global route   gates        17.2         50 ps    enable of the gather register's gate
+============== ============ ============ ======== ===========================================
+
+The largest losses before the tree lie at the clock gates, whose enables lose
+the tree's depth, and at the registers and SRAM pins behind the ports. Most
+endpoints lose far less: on ``signoff_hold_margin`` the 99th percentile of
+the loss is 325.9 ps at synthesis, 140.6 at placement, 40.0 after the tree
+and 27.6 at global route for data endpoints.
+
+This table was committed before the final run and is not changed after it.
+The final run draws its own global route (``route(global_seed)`` in
+``flow/settings/route.tcl``), so its layout from global route on is in none
+of the runs above. Its synthesis, floorplan, placement and clock tree are
+those of ``signoff_clean``, ``signoff_clock_rc`` and ``signoff_hold_margin``,
+which rebuilt the same databases up to the clock tree.
 
 ``make check-margins`` holds every endpoint of a run to the committed
-margins. Each run so far that did not set the margins broke them:
+margins. Held to margins that they did not set, and without the allowance,
+the runs gave:
 
 ================ =========================== =================================================
 Run              Held to the margins of      Result
@@ -327,17 +376,16 @@ signoff_clean    pd_run2                     synthesis 484.5 ps against 480 (one
                                              global-route gates 4.0 against 0 (19 enables)
 grt_clock_spef   pd_run2 and signoff_clean   synthesis 513.3 ps against 485 (one endpoint);
                                              every other class within its margin
+signoff_hold     pd_run2 to grt_clock_spef   every class within its margin (synthesis 484.8
+_margin                                      ps against 515, placement gates 288.8 against
+                                             290)
 ================ =========================== =================================================
 
 The synthesis margin is set by one deparser register (``vector_b[562]``),
 whose loss follows the slack of the final layout rather than the estimate.
-``signoff_clock_rc`` passes every class but rebuilt the layout of
-``signoff_clean``, so it does not test the margins. The final run,
-``signoff_hold_margin``, passes every class too (synthesis 484.8 ps against
-515, the placement gates 288.8 against 290). Its final layout, with 1,374
-hold buffers from the ECO, is in no run of the table. However, every stage
-before the ECO is that of ``signoff_clean``, so the test is a weak one, and
-the requirement is still listed as open.
+``signoff_clock_rc`` and ``signoff_hold_margin`` passed the margins that they
+were held to, but shared every stage before the ECO with ``signoff_clean``,
+which had set them.
 
 Own checks
 ----------
