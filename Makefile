@@ -22,6 +22,9 @@ SDC_FUNC := $(firstword $(wildcard constraints/$(TOP)_func.sdc) $(BUILD)/synth/c
 SDC_SHIFT := $(wildcard constraints/$(TOP)_shift.sdc)
 
 export TOP BUILD THREADS KIT_DIR SDC_FUNC SDC_SHIFT
+
+# setup margins of the stages, which each stage reports against
+export MARGIN_TABLE := scripts/stage_margins.tsv
 export HOOK_DIR := tools/hooks
 
 comma := ,
@@ -96,7 +99,7 @@ $(BUILD)/gpl/gpl.def $(BUILD)/gpl/$(TOP).v: $(BUILD)/gpl/gpl.odb ;
 # repair and detailed placement
 place: $(BUILD)/place/place.odb
 
-PLACE_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/place.tcl flow/place.tcl
+PLACE_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/place.tcl flow/place.tcl $(MARGIN_TABLE)
 
 $(BUILD)/place/place.odb: $(call stamp,$(BUILD)/gpl/gpl.odb $(SDC_FUNC) $(PLACE_SCRIPTS)) $(KIT_INPUTS)
 	@mkdir -p $(@D)
@@ -108,7 +111,7 @@ $(BUILD)/place/place.def: $(BUILD)/place/place.odb ;
 # clock tree, then repair of both modes at every corner
 cts: $(BUILD)/cts/cts.odb
 
-CTS_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/floorplan.tcl flow/settings/cts.tcl flow/cts.tcl flow/clock_report.tcl
+CTS_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/floorplan.tcl flow/settings/cts.tcl flow/cts.tcl flow/clock_report.tcl $(MARGIN_TABLE)
 
 $(BUILD)/cts/cts.odb: $(call stamp,$(BUILD)/place/place.odb $(SDC_FUNC) $(SDC_SHIFT) $(CTS_SCRIPTS)) $(KIT_INPUTS)
 	@mkdir -p $(@D)
@@ -120,7 +123,7 @@ $(BUILD)/cts/cts.def: $(BUILD)/cts/cts.odb ;
 # global route with repair
 grt: $(BUILD)/grt/grt.odb
 
-GRT_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/route.tcl flow/grt.tcl flow/clock_report.tcl
+GRT_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/route.tcl flow/grt.tcl flow/clock_report.tcl $(MARGIN_TABLE)
 
 $(BUILD)/grt/grt.odb: $(call stamp,$(BUILD)/cts/cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(GRT_SCRIPTS)) $(KIT_INPUTS)
 	@mkdir -p $(@D)
