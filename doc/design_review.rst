@@ -282,9 +282,9 @@ part.
      - low
      - The order of an APB table write and a packet's table read is stated
        once as free, and the sentences that fixed a moment are removed.
-     - Bench runs tables and random check that packets whose beat 0
-       follows a write see it. The free order itself is not exercised,
-       because the bench rewrites a profile only while no packet uses it.
+     - Bench run tables, since row V1 below. The earlier check in tables
+       and random, with profiles rewritten only while no packet used them,
+       passed an RTL copy whose writes landed after ``apb_pready``.
    * - N24-12
      - A write-back for slot s sent at t + 1 could race the key's word 1
        read of s, and no outcome was given.
@@ -351,3 +351,85 @@ takes twelve runs at most.
        ``apb_pslverr`` low or zero with it high may return, the one that the
        edges fix is checked exactly, and both must occur. A copy of the RTL
        whose answer takes the reset fails it.
+
+Review of the implementation
+----------------------------
+
+A review of the flow, the checks and the bench against the statement of work
+raised the cases below. T1 to T3 concern the flow and its two correlation
+results, and V1 and V2 the bench. None changed the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - T1
+     - ``flow/eco.tcl`` called ``repair_routed_timing``, and the ECO and
+       final stages ``set_extraction_rules_file``, which OpenROAD does not
+       have. The scripts of ``flow/`` must keep to OpenROAD's commands and
+       options.
+     - medium
+     - Every command and option of ``flow/`` and ``scripts/`` was compared
+       with OpenROAD's ``info commands`` and ``help``. Six were the
+       router's own (also ``extract_parasitics -for_timing``,
+       ``check_wiring``, ``global_placement -random_seed`` and
+       ``clock_tree_synthesis -max_skew -max_slew``), and they now stand
+       behind procs in ``tools/pnr.tcl``.
+     - A run of the flow rebuilt the databases of ``signoff_hold_margin``
+       bit for bit up to the clock tree. Run signoff_release signs off with
+       it.
+   * - T2
+     - The RC slack correlation misses on 68 endpoints, and no attempt so
+       far changed how global route measures a short net.
+     - medium
+     - Nets whose pins lie within 5 um are estimated from their pins with
+       the values of M2 to M4, where global route is 12% high. Capacitance
+       improved from +1.46% to +0.36%, but 67 endpoints stay over 25 ps.
+       None of them has a cell added, removed or resized on its path after
+       global route, so the misses are estimate error. Their nets have the
+       router's length but up to 40% less capacitance per um than the
+       layer values, from fewer neighbours. The row stays open.
+     - ``make rc-path-changes`` and ``check-rc`` on signoff_hold_margin and
+       on signoff_release.
+   * - T3
+     - Every run was held to margins that included its own losses or
+       shared its stages with a run that set them.
+     - medium
+     - The margins are derived from a committed table of every run's
+       losses, plus a 30 ps allowance, the largest rise that one added run
+       made, and were fixed before the final run. That run draws its own
+       global route.
+     - Run signoff_release, whose layout from global route on is in no run
+       of the table.
+   * - V1
+     - The bench rewrote a profile only while no packet used it, so the
+       free order of an APB table write and a packet's table read was not
+       exercised.
+     - medium
+     - The tables run rewrites masks and key selects while packets that use
+       them sit in the key pipeline and the deparser, and accepts, register
+       by register, only the outcomes that the interface allows. The RTL
+       passed unchanged.
+     - Bench run tables (534 writes). RTL copies that split a mask write,
+       land a write after ``apb_pready``, or reload selects only on a
+       profile change fail it.
+   * - V2
+     - Mutant 10 of the default draw, a vector bank's read enable stuck at
+       1, survives.
+     - low
+     - None. Every consumer takes bank read data one cycle after a read
+       that it asked for, so the extra reads change no output. The macro's
+       views give no rule against a read that nobody uses, and the model's
+       unknown data on a read of the word being written is the project's
+       own assumption, which every bank meets once at time 0 before reset.
+       The mutant is kept listed as equivalent.
+     - Output hashes of every port at every clock edge in all 12 runs are
+       equal with and without the mutant. The seed 2 draw's survivors are
+       one more of that kind (every bank writing during reset) and an APB
+       request register reloaded while APB holds its inputs stable.
+
