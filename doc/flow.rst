@@ -29,8 +29,11 @@ placement      ``make place``       ``flow/place.tcl``           ``place/place.o
 clock tree     ``make cts``         ``flow/cts.tcl``             ``cts/cts.odb``
 global route   ``make grt``         ``flow/grt.tcl``             ``grt/grt.odb``
 detailed route ``make route``       ``flow/drt.tcl``             ``route/route.odb``
+ECO            ``make eco``         ``flow/eco.tcl``             ``eco/eco.odb``
 final          ``make final``       ``flow/final.tcl``           ``final/final.odb``,
                                                                  ``final/final.def``
+GDS            ``make gds``         ``flow/gds.py``              ``final/final.gds``
+views          ``make views``       ``flow/views.tcl``           ``views/``
 ============== ==================== ============================ ==============================
 
 The floorplan stage places the macros, pins, taps and power grid and swaps the
@@ -360,6 +363,47 @@ The final run draws its own global route (``route(global_seed)`` in
 of the runs above. Its synthesis, floorplan, placement and clock tree are
 those of ``signoff_clean``, ``signoff_clock_rc`` and ``signoff_hold_margin``,
 which rebuilt the same databases up to the clock tree.
+
+Applying the margins
+~~~~~~~~~~~~~~~~~~~~
+
+Placement, the clock tree and global route each print, for data endpoints
+and for clock-gate enables, the worst setup slack less the stage's margin.
+Where that figure is not negative, no endpoint is expected to fail setup at
+sign-off, within the movement of the runs measured. Global route stops with
+an error when either figure is negative, so detailed routing starts only from
+a global route that keeps its margins. The final run, ``signoff_release``,
+printed:
+
+============== ============ ============ ======== ===================
+Stage          Class        Worst slack  Margin   Slack less margin
+============== ============ ============ ======== ===================
+placement      data         71.6 ps      295 ps   -223.4 ps
+placement      gates        251.8 ps     320 ps   -68.2 ps
+clock tree     data         57.6 ps      170 ps   -112.4 ps
+clock tree     gates        85.8 ps      80 ps    +5.8 ps
+global route   data         104.6 ps     90 ps    +14.6 ps
+global route   gates        99.4 ps      50 ps    +49.4 ps
+============== ============ ============ ======== ===================
+
+Before global route the figure is negative on this block although the layout
+signs off. A margin covers the largest loss of any endpoint, and those losses
+lie at endpoints with slack to spare (the parser's input registers, the
+SRAMs' write pins and the gates near the tree's root), while the worst
+endpoints lose far less. A negative figure at placement or after the tree
+therefore asks for a look at the endpoints below their margin, with ``make
+measure-margins`` on a trial run, rather than a stop.
+
+The synthesis margin, 545 ps, is more than half the period, because
+synthesis is timed with wires of no length and ideal clocks. Its largest
+loss lies at one deparser register whose loss follows its slack in the final
+layout rather than any estimate. No synthesis netlist of this block keeps it
+(the worst slack after the electrical repair is 152.2 ps), so it does not
+gate the flow. It bounds every endpoint, and the 99th percentile of the loss
+(325.9 ps on ``signoff_hold_margin``) is the practical figure for comparing
+netlists: an endpoint with more slack than that at synthesis is not expected
+to fail after placement. A wire estimate in synthesis could make the margin
+decide, and was not tried.
 
 ``make check-margins`` holds every endpoint of a run to the committed
 margins. Held to margins that they did not set, and without the allowance,
