@@ -238,12 +238,19 @@ clock values, OpenROAD     signoff_clock_rc     68 of 1,153        -72.2 to +27.
                                                                    mean -6.5
 clock values, OpenROAD     signoff_hold_margin  68 of 1,154        -72.2 to +27.7 ps,   +1.46%
                                                                    mean -6.4
+short nets from pins,      signoff_hold_margin  67 of 1,170        -71.8 to +29.4 ps,   +0.36%
+OpenROAD                                                           mean -4.1
+clock values, OpenROAD     signoff_release      101 of 1,160       -70.4 to +23.4 ps,   +1.28%
+                                                                   mean -7.1
+short nets from pins,      signoff_release      89 of 1,174        -70.1 to +25.5 ps,   +0.18%
+OpenROAD                                                           mean -4.7
 ========================== ==================== ================== ==================== ============
 
 The fourth row times the global route of ``signoff_clean`` again with the
 clock values. ``signoff_clock_rc`` rebuilt that layout and gives the same
-figures, and the final run, ``signoff_hold_margin``, shares its global route
-and differs only after the ECO. With the clock values the clock nets come to
+figures, and ``signoff_hold_margin`` shares its global route and differs only
+after the ECO. The final run, ``signoff_release``, has a global route of its
+own. With the clock values the clock nets come to
 4.36 pF at global route, as extracted. With every clock net taken from the extraction instead, 59
 endpoints stayed over, so the clock values leave little to gain on the tree.
 The endpoints still over lie behind the write-back port and in the slot
@@ -255,9 +262,27 @@ towards short nets moved the error to the other side (72 endpoints over, from
 -63.9 to +36.1 ps), and the router's other estimate, from gcell centres as
 OpenROAD makes it, did worse (226 over, capacitance +4.32%). Neither was
 taken. One value per layer cannot follow an
-error that depends on each net's length and surroundings, and the slack
-requirement is not met after the three estimates above (the starting values,
-the fitted values and the clock values with one timer).
+error that depends on each net's length and surroundings.
+
+The fourth attempt changed how a short net is measured. Nets whose pins lie
+within 5 um, where global route is 12% high and a Steiner tree over the pins
+within 3%, are estimated from their pins with the values of M2 to M4 that
+they use (``estimate_short_nets`` in ``flow/estimate.tcl``, written to
+``short_nets.spef`` beside the route's estimate and read over it by the
+correlation's timing; the flow's own timing and the stage margins keep the
+route's estimate). On both layouts it brought capacitance within 0.4% and
+took 1 and 12 endpoints off the misses, and the requirement is still not met.
+``make rc-path-changes`` traces the worst path to each endpoint over 25 ps at
+global route and after extraction: on both runs none had a cell added,
+removed or resized after global route, so the misses are estimate error. The
+worst of them (``u_writeback.buffer_hit[36]``, -70.1 ps on
+``signoff_release``) lie behind nets that global route and the router draw
+equally long on the same layers, but with up to 40% less capacitance per um
+extracted than the layer values give, because they have fewer neighbours than
+the average that the values are fitted to. An estimate by length cannot see
+that, and the requirement stays open after four estimates (the starting
+values, the fitted values, the clock values with one timer and the short nets
+from their pins).
 
 Stage margins
 -------------
@@ -423,13 +448,16 @@ grt_clock_spef   pd_run2 and signoff_clean   synthesis 513.3 ps against 485 (one
 signoff_hold     pd_run2 to grt_clock_spef   every class within its margin (synthesis 484.8
 _margin                                      ps against 515, placement gates 288.8 against
                                              290)
+signoff_release  the derived table above     every class within its margin, 39.6 ps or more
+                                             to spare (global-route data 50.4 ps against 90)
 ================ =========================== =================================================
 
 The synthesis margin is set by one deparser register (``vector_b[562]``),
 whose loss follows the slack of the final layout rather than the estimate.
 ``signoff_clock_rc`` and ``signoff_hold_margin`` passed the margins that they
 were held to, but shared every stage before the ECO with ``signoff_clean``,
-which had set them.
+which had set them. ``signoff_release`` is the first run held to margins that
+it did not set on a layout that is new from global route on.
 
 Own checks
 ----------
@@ -455,7 +483,17 @@ SLVT share          ``check-slvt``         35% of cells, placed and final    ``s
 key latency         ``check-key-latency``  7 cycles                          ``key_latency_8.json``
 RC correlation      ``check-rc``           25 ps and 5%                      ``correlation_far/``
 stage margins       ``check-margins``      the committed margins             ``stage_margins_exceeded/``
+abstract            ``check-views-lef``    the die, pin edges and layers,    ``abstract_pin_off_edge/``
+                                           M9 supplies, full obstructions
+timing models       ``check-views-timing`` every port's arcs, and the        ``model_missing_arcs/``
+                                           model against the block
 =================== ====================== ================================= ===================================
+
+The two view checks need ``make views`` first and are not part of ``make
+own-checks``; their bad cases run in CI. ``make rc-path-changes``, within
+``make own-checks``, is a report and not a check: for each endpoint that the
+RC check misses it counts the cells added, removed or resized on the worst
+path after global route.
 
 Pin sides, macro orientation, keep-outs, channels and the scan chains are held
 by ``scripts/check_floorplan.py`` (``make ci-floorplan``).
@@ -475,20 +513,21 @@ endpoints, taken at either global route or extraction, with the extracted
 slack, and the total wire capacitance of every net found in both. The margin
 check holds every endpoint of every stage to its class margin.
 
-Results of the checks on ``signoff_hold_margin``, the final run, ``make
-signoff`` from a clean checkout of commit a580c69:
+Results of the checks on ``signoff_release``, the final run, ``make
+signoff`` from a clean checkout of commit af1f9c5:
 
 =================== ============================ ===================================================
 Target              Run                          Result
 =================== ============================ ===================================================
-insertion delay     extracted                    262.1 to 308.9 ps over 17,087 sinks; passes
+insertion delay     extracted                    262.7 to 307.9 ps over 17,087 sinks; passes
 outline             floorplan and final          die 211.680 x 162.810 um, 1.3002 to 1, the same
                                                  at the end; passes
 utilization         floorplan                    47.91% of a 206.064 x 158.490 um core; passes
-SLVT share          placed and final             244 of 67,655 cells (0.4%) placed, 403 of 77,475
+SLVT share          placed and final             244 of 67,655 cells (0.4%) placed, 388 of 77,404
                                                  (0.5%) final; passes
 key latency         sign-off report              5 cycles; passes
-RC correlation      signal and clock values      68 of 1,154 endpoints over 25 ps, capacitance
-                                                 +1.46%; fails on slack
-stage margins       every stage                  passes; the stages before the ECO set the margins
+RC correlation      signal and clock values,     89 of 1,174 endpoints over 25 ps, capacitance
+                    short nets from pins         +0.18%; fails on slack
+stage margins       every stage                  every class passes, against margins committed
+                                                 before the run
 =================== ============================ ===================================================

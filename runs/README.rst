@@ -3,7 +3,7 @@ Runs
 
 Runs of the block, each made from the flow as committed then. The sizing and
 placement runs used ``BUILD=build/genoa_phv``, the layout runs from the clock
-tree on ``BUILD=build/pd``, and the last four rows are ``make signoff`` in a
+tree on ``BUILD=build/pd``, and the last five rows are ``make signoff`` in a
 fresh clone. ``grt_clock_spef`` was stopped after the sign-off's timing
 checks, and ``signoff_clock_rc`` rebuilt the layout of ``signoff_clean``.
 Slacks are the worst over both modes: setup at SS, hold over SS, TT and FF. Up
@@ -13,9 +13,9 @@ counted against the capacity left after the 0.25 reserve on every signal
 layer. Area is that of the cells, taps and macros, and utilization counts it
 over the core (32,659 um2 at 24 containers).
 
-========================= ============== ========== ======== ========= ========== ========= ============ =============
+======================== ============== ========== ======== ========= ========== ========= ============ =============
 Run                      Stage reached  WNS (ps)   TNS (ps) Hold (ps) Overflow   DRC       Utilization  Area (um2)
-========================= ============== ========== ======== ========= ========== ========= ============ =============
+======================== ============== ========== ======== ========= ========== ========= ============ =============
 `r01_sizing`_            synthesis      \-         \-       \-        \-         \-        \-           14,276
 `r02_place_n24`_         placement      +44.2      0        \-        0          \-        49.9%        16,296
 `cts_sram_clock`_        clock tree     +65.5      0        +9.2      \-         \-        52.2%        17,048
@@ -28,7 +28,8 @@ Run                      Stage reached  WNS (ps)   TNS (ps) Hold (ps) Overflow  
 `grt_clock_spef`_        sign-off slack +109.1     0        +5.9      98         \-        52.2%        17,041
 `signoff_clock_rc`_      sign-off PASS  +114.5     0        +6.0      98         0 (0)     52.2%        17,045
 `signoff_hold_margin`_   sign-off PASS  +114.1     0        +9.8      98         0 (0)     52.5%        17,154
-========================= ============== ========== ======== ========= ========== ========= ============ =============
+`signoff_release`_       sign-off PASS  +113.7     0        +9.6      98         0 (0)     52.5%        17,028
+======================== ============== ========== ======== ========= ========== ========= ============ =============
 
 The sizing row gives the synthesized cell area at 24 containers (9,478 um2)
 with the 4,798 um2 of macros, before scan flops and taps; its record gives the
@@ -47,14 +48,18 @@ sign-off deck outside the rules that stock blocks break too.
 .. _grt_clock_spef: grt_clock_spef.rst
 .. _signoff_clock_rc: signoff_clock_rc.rst
 .. _signoff_hold_margin: signoff_hold_margin.rst
+.. _signoff_release: signoff_release.rst
 .. _r01_sizing: r01_sizing.rst
 .. _r02_place_n24: r02_place_n24.rst
 
-.. image:: signoff_hold_margin.png
+.. image:: signoff_release.png
    :width: 640
 
-The picture is the signed-off layout of the final run
-(``signoff_hold_margin``), signal wires without the power grid.
-``signoff_clean.png`` is the layout of ``signoff_clean`` and
-``signoff_clock_rc``, ``final.png`` that of ``signoff_final`` and
-``route_clean.png`` the first clean route.
+The picture is the signed-off layout of the final run (``signoff_release``),
+signal wires without the power grid, and ``signoff_release_units.png`` its
+cells coloured by unit (``make units-picture``). ``signoff_hold_margin.png``
+is the layout of ``signoff_hold_margin``, ``signoff_clean.png`` that of
+``signoff_clean`` and ``signoff_clock_rc``, ``final.png`` that of
+``signoff_final`` and ``route_clean.png`` the first clean route.
+``views_release.rst`` records the read-back of the final run's hand-off
+views.
