@@ -42,9 +42,24 @@ Clock     Period           Note
 both      10 ns in shift   scan shift at 100 MHz
 ========= ================ ============================================================
 
-The block's timing model gives the insertion delay of ``clk`` as built. The
-chip balances the parser and the stage blocks to it. Both clocks must run
-while their resets are asserted, because the resets act synchronously.
+The insertion delay of ``clk`` as built, from the ``clk`` port to the
+register and SRAM clock pins on the extracted final layout of run
+``signoff_release``, with the port driven by a ``BUFx4_ASAP7_75t_R``:
+
+====== ====================== ================ ============ ================
+Corner Registers              SRAM clock pins  Mean         Port registers
+====== ====================== ================ ============ ================
+SS     230.1 to 309.0 ps      221.5 to 293.0   269.1 ps     within 17.0 ps
+TT     167.0 to 224.6 ps      165.3 to 216.5   196.3 ps     within 14.1 ps
+FF     131.5 to 181.3 ps      133.8 to 175.0   156.0 ps     within 13.0 ps
+====== ====================== ================ ============ ================
+
+``pclk`` reaches its registers in 52.6 to 64.0 ps at SS (mean 58.1 ps), 39.0
+to 47.3 at TT and 31.6 to 38.3 at FF. The chip balances the parser and the
+stage blocks to the mean arrival of ``clk``, against which the port budgets
+below count. The timing models carry the insertion as clock-tree-path arcs,
+without the driving cell (see Hand-off views). Both clocks must run while
+their resets are asserted, because the resets act synchronously.
 
 Resets
 ------
@@ -74,6 +89,15 @@ progress is dropped and counted in ``ERR_ORDER``). The block clears
 ``dp_ready`` is, so a packet partly sent ends without ``dp_last`` and the keys
 still in the key pipeline are never sent. The traffic manager drops an open packet, one
 whose ``dp_last`` it has not seen, when it resets with ``rst_n``.
+
+The first access after a reset follows the edges of the interface document.
+After ``rst_n``, with R the first ``clk`` edge after the reset at which
+``rst_n`` is sampled high, the ``ready`` outputs load again at R + 2 and the
+first parser beat, key request or write-back can be taken at R + 3. After
+``presetn``, with R the first such ``pclk`` edge, the first APB access served
+is the first whose access phase is under way at edge R + 2 or later. The
+tables are pass-through after ``rst_n`` until software writes them, so traffic
+may start at R + 3.
 
 A ``presetn`` reset alone returns the APB slave to idle and abandons the
 transfer in flight. A write whose request had already reached the ``clk``
@@ -115,6 +139,26 @@ manager. The reverse signal of each handshake (``prs_ready``,
 ``key_req_valid``, ``wb_ready``, ``dp_ready``) takes the budget of its
 interface. In ``shift`` mode every port has 40% of its clock period.
 
+With these budgets the worst slack of each interface on the extracted
+final layout of ``signoff_release``, timed as the views are written (without
+the input driving cell), is:
+
+============= ========== ========== ========== ==========
+Interface     Setup in   Setup out  Hold in    Hold out
+              (SS)       (SS)       (FF)       (FF)
+============= ========== ========== ========== ==========
+parser        +301.1 ps  +265.9 ps  +11.2 ps   +92.3 ps
+key           +278.5     +224.9     +29.9      +53.7
+write-back    +201.4     +185.8     +16.1      +95.8
+deparse       +140.4     +178.9     +24.4      +52.0
+APB           +5,597.8   +5,749.5   +10.1      +63.9
+scan          +324.7     +231.7     +13.1      +56.9
+============= ========== ========== ========== ==========
+
+The input hold slack is what the block leaves to the chip at its ports, with
+minimum input delays of 0. Inside the block every hold check keeps at least
+10 ps at every corner in the flow's timing, for the chip's flat timing.
+
 Registers
 ---------
 
@@ -126,29 +170,51 @@ of the interface document. An address outside the map answers with
 container kept and key slot k selecting container k, so traffic flows before
 software has written them. Software changes a profile only while no packet
 uses it, because a profile changed in several writes can be seen half updated
-by a packet in flight.
+by a packet in flight. Each register is still seen whole, either before or
+after its write, and the testbench's tables run holds the block to that with
+packets in flight.
 
 Scan
 ----
 
 There are 16 chains. Chains 0 to 14 are on ``clk`` and chain 15 is on
 ``pclk``, with ``scan_in[k]`` and ``scan_out[k]`` at the south edge.
-``scan_en`` opens all clock gates and selects the scan path, and must be 0 in
-functional operation. Both clocks shift at 10 ns. The chain lengths are in the
-hand-off netlist. After placement each ``clk`` chain holds 1,138 or 1,139
-flops and the ``pclk`` chain 81.
+``scan_en`` opens every clock gate and selects the scan path, and must be 0
+in functional operation. In the routed netlist of ``signoff_release``:
+
+=========== ======== ======= ===========================================
+Chains      Clock    Flops   ``scan_out`` against ``scan_in``
+=========== ======== ======= ===========================================
+0 to 3,     ``clk``  1,138   true
+5 to 8,
+10 to 13
+4, 9, 14    ``clk``  1,139   inverted
+15          ``pclk`` 81      inverted
+=========== ======== ======= ===========================================
+
+The scan flops have an inverting output only, so a chain inverts where it
+passes through an odd number of inversions. To shift, hold ``scan_en`` at 1,
+run ``clk`` and ``pclk`` at 10 ns (the ``shift`` constraints) and apply each
+chain's bit before the rising edge of its clock; ``scan_out[k]`` shows the bit
+that entered ``scan_in[k]`` as many edges earlier as the chain has flops, with
+the polarity above. A load takes 1,139 edges of ``clk``, and chain 15 fills
+in its first 81 ``pclk`` edges. Capture is one functional edge with
+``scan_en`` at 0. The chains were flushed in simulation of the routed netlist
+with both clocks and with each clock alone, and stand still while their clock
+is held (``make scan-shift``).
 
 Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, with pins on the M9 straps
-of its mesh (1.6 um wide at a 10 um pitch). The chip grid must connect to
-every M9 strap. The block holds its own static drop within 2% of 0.63 V,
-12.6 mV at the slow corner, measured from its M9 pins. The chip's own drop
-down to those pins adds to it and is budgeted at chip level. The macros are
-estimated at 4 mW for each vector bank and 6 mW for each head bank, 36 mW
-(57 mA at 0.63 V) for the eight. The logic's power comes from the sustained workload and is given with
-the hand-off.
+of its mesh (1.6 um wide at a 10 um pitch, 20 ``VDD`` and 21 ``VSS`` straps).
+The chip grid must connect to every M9 strap. The specification allows 2% of
+0.63 V (12.6 mV) of static drop per rail at the slow corner. On
+``signoff_release`` the block's own drop, from its M9 pins to the cells with
+the workload's power and the macro estimates below, is 0.83% (5.2 mV), so the
+chip's grid down to the block's pins may take the remaining 1.17% (7.4 mV). The macros are estimated
+at 4 mW for each vector bank and 6 mW for each head bank, 36 mW (57 mA at
+0.63 V) for the eight, and the drop rests on those estimates.
 
 Hand-off views
 --------------
@@ -157,8 +223,8 @@ Hand-off views
 View                Content
 =================== ===============================================================
 GDS                 the routed block with the macros merged
-LEF                 abstract with pins, obstructions on M1 to M9 and the M9 supply
-                    pins
+LEF                 abstract with pins, obstructions over the die on M1 to M9 and
+                    the M9 supply pins
 Liberty             timing model at the slow, typical and fast corners, one corner
                     per file
 netlist             the routed netlist with the scan chains
@@ -168,15 +234,38 @@ SDC                 the ``func`` and ``shift`` constraints of the block
 
 Each Liberty view is written in a session that holds that corner alone, from
 constraints without the input driving cells, so that no arc carries the
-driver's delay twice when the chip times the block. The SRAM macros have
-typical views only, and the block's arcs that pass through them are
-estimates.
+driver's delay twice when the chip times the block. The abstract blocks the
+whole die on every layer that the block uses, M1 to M9,
+and its read-back (``make check-views-lef``) finds the die's size, every
+signal pin on the edge and layer given above and the supply pins on M9.
 
 ``make views`` builds them from the final stage's database into ``views/``
 under the build folder (``build/genoa_phv/views/`` by default).
 
-Inside the block every hold check keeps at least 10 ps at every corner in the
-flow's timing (+9.8 ps at FF in sign-off), because flat timing at the chip
-level can read hold inside a block several ps worse than the block's own
-timing does. Hold paths that cross the block's ports are the chip's to close
-against the timing model.
+Each model was read back in OpenSTA and compared with the block itself on
+its extracted parasitics, both under the views' constraints
+(``make check-views-timing``, record ``runs/views_release.rst``). Every port
+has its arcs, except eight that no path of the block times:
+``apb_pwdata[31:29]``, ``prs_enable[15:12]`` (containers 24 to 31) and
+``scan_en``. Referred to the block's own register arrivals, the model gives
+the block's slack within 0.1 ps at SS. Its clock-tree-path arcs put the
+middle of the ``clk`` insertion 5.3 ps below the registers' mean arrival at
+SS (2.3 at TT, 0.4 at FF), so a chip that counts port delays from that
+middle, as the budgets above do from the mean, reads input setup about 12 ps
+better and output setup about 12 ps worse than the block, and input hold 10
+to 28 ps better, depending on the corner. The chip should keep that much in
+hand at the ports or time them flat.
+
+The models leave out the ``set_max_delay`` bounds between ``clk`` and
+``pclk``. Every path under them starts and ends inside the block (1,839
+endpoints from ``pclk`` to ``clk`` and 34 the other way, none at a port), so
+the chip applies nothing for them at the boundary. The bounds on ``rst_n``
+and ``presetn`` to their synchronizers become ordinary setup arcs in the
+models, with no hold arc, so the chip bounds those two wires itself. The
+models cover ``func`` only: scan shift is timed at the chip flat or from the
+block's ``shift`` constraints, since ``scan_en`` has no arc.
+
+The SRAMs have typical views only. Every arc through a macro, the macros'
+share of the power and the static drop that follows from it are therefore
+estimates, and so is the slow and fast timing of the paths that start or end
+at a macro pin.
