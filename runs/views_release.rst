@@ -93,3 +93,14 @@ scan shift.
 Not checked: the GDS, netlist, SPEF and SDCs were copied and not read back
 here. The GDS is the one that sign-off judged, and the netlist and SPEF are
 those that the timing read-back read for the block.
+
+Rebuilt from a clean clone
+--------------------------
+
+``make views THREADS=8`` in a fresh clone of commit 27f76a7, whose flow and
+scripts are those of af1f9c5, rebuilt the level and every view. The final
+DEF, the LEF, the three Liberty models, the netlist and the SPEF are equal
+byte for byte to those of ``signoff_release``. The GDS has the same geometry
+(KLayout's layout comparison) and differs only in the dates of its library
+and cell headers. The read-back passed again, 15 and 18 checks.
+
