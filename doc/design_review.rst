@@ -388,8 +388,10 @@ results, and V1 and V2 the bench. None changed the RTL.
        far changed how global route measures a short net.
      - medium
      - Nets whose pins lie within 5 um are estimated from their pins with
-       the values of M2 to M4, where global route is 12% high. Capacitance
-       improved from +1.46% to +0.36%, but 67 endpoints stay over 25 ps.
+       the values of M2 to M4, where global route is 12% high. On
+       ``signoff_hold_margin`` capacitance improved from +1.46% to +0.36%,
+       but 67 endpoints stay over 25 ps, and on the final run 89 (101 with
+       the route's estimate alone).
        None of them has a cell added, removed or resized on its path after
        global route, so the misses are estimate error. Their nets have the
        router's length but up to 40% less capacitance per um than the
@@ -405,7 +407,7 @@ results, and V1 and V2 the bench. None changed the RTL.
        made, and were fixed before the final run. That run draws its own
        global route.
      - Run signoff_release, whose layout from global route on is in no run
-       of the table.
+       of the table: every class holds, with 39.6 ps or more to spare.
    * - V1
      - The bench rewrote a profile only while no packet used it, so the
        free order of an APB table write and a packet's table read was not
