@@ -75,12 +75,18 @@ $(BUILD)/synth/synth.v: $(call stamp,$(RTL) $(SDC_FUNC) $(SYNTH_SCRIPT)) $(KIT_I
 floorplan: $(BUILD)/floorplan/floorplan.odb
 
 FLOORPLAN_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/floorplan.tcl flow/floorplan.tcl flow/macros.tcl \
-  flow/pins.tcl flow/port_regions.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl
+  flow/pins.tcl flow/port_regions.tcl flow/writeback_region.tcl flow/units.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl
 
-$(BUILD)/floorplan/floorplan.odb: $(call stamp,$(BUILD)/synth/synth.v $(SDC_FUNC) $(FLOORPLAN_SCRIPTS)) $(KIT_INPUTS)
+# the environment's choice of the write-back's region, kept in a file so that a change reruns the floorplan
+$(BUILD)/floorplan/writeback_region.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "WRITEBACK_REGION=$(WRITEBACK_REGION)" > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/floorplan/floorplan.odb: $(call stamp,$(BUILD)/synth/synth.v $(SDC_FUNC) $(FLOORPLAN_SCRIPTS) \
+  $(BUILD)/floorplan/writeback_region.txt) $(KIT_INPUTS)
 	@mkdir -p $(@D)
 	$(call timed,NETLIST=$(BUILD)/synth/synth.v $(PNR_RUN) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -30 $(@D)/floorplan.log; exit 1; },floorplan)
-	@grep -E '^(floorplan|macros|port_regions|scan_swap):' $(@D)/floorplan.log
+	@grep -E '^(floorplan|macros|port_regions|writeback_region|scan_swap):' $(@D)/floorplan.log
 
 $(BUILD)/floorplan/floorplan.def: $(BUILD)/floorplan/floorplan.odb ;
 

@@ -44,6 +44,15 @@ global route stages repair both modes at every corner, each with its own
 setup and hold margin. ``make signoff`` rebuilds the level from the kit to the
 GDS, runs the sign-off command and then ``make own-checks``.
 
+The port registers are bound to strips along the edge of their port, and the
+rest of the block is placed freely. The write-back can instead be bound to a
+region above the vector bank row, under the north edge's write-back pins, sized
+for its cells at the global placement's density (``floorplan(writeback_region)``
+in ``flow/settings/floorplan.tcl``, or ``WRITEBACK_REGION=1`` for one build
+folder). Its cells are its registers and the cells that synthesis left unnamed,
+each given to the unit of most of its neighbours on short nets. A change of the
+variable reruns the floorplan. The default is the free placement.
+
 Kit set-up
 ----------
 
