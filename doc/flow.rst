@@ -502,7 +502,10 @@ The two view checks need ``make views`` first and are not part of ``make
 own-checks``; their bad cases run in CI. ``make rc-path-changes``, within
 ``make own-checks``, is a report and not a check: for each endpoint that the
 RC check misses it counts the cells added, removed or resized on the worst
-path after global route.
+path after global route. ``make unit-wires`` is a report too: it gives the
+global-route length of the nets that reach one unit (``UNIT``, by default
+``u_writeback``) and the centroid of its cells, and stops on a database without
+global routes.
 
 Pin sides, macro orientation, keep-outs, channels and the scan chains are held
 by ``scripts/check_floorplan.py`` (``make ci-floorplan``).

@@ -61,7 +61,7 @@ $(CHECK_OUT)/final/done: $(FINAL_DEF) $(TIMING_SCRIPTS)
 
 STAGE_TIMING := $(foreach stage,synthesis placement clock_tree global_route,$(stage)=$(CHECK_OUT)/$(stage))
 
-.PHONY: check-insertion check-outline check-slvt check-key-latency check-rc rc-path-changes check-margins fit-rc measure-margins derive-margins \
+.PHONY: check-insertion check-outline check-slvt check-key-latency check-rc rc-path-changes unit-wires check-margins fit-rc measure-margins derive-margins \
   check-insertion-bad check-outline-bad check-slvt-bad check-key-latency-bad check-rc-bad check-margins-bad
 
 # core clock insertion delay at SS, on the extracted final layout
@@ -104,6 +104,15 @@ rc-path-changes: $(CHECK_OUT)/global_route/done $(CHECK_OUT)/global_route_sta/do
 	  python3 scripts/path_changes.py --endpoints $(CHECK_OUT)/rc_far/endpoints.txt \
 	    --estimate-paths $(CHECK_OUT)/rc_far/global_route/path_cells.tsv --extracted-paths $(CHECK_OUT)/rc_far/final/path_cells.tsv \
 	    --estimate-def $(GRT_DEF) --extracted-def $(FINAL_DEF) --out $(CHECK_OUT)/rc_far/changes.tsv
+
+# global-route wire length and centroid of one unit, a report for comparing placements
+UNIT ?= u_writeback
+
+unit-wires:
+	@mkdir -p $(CHECK_OUT)/unit_wires
+	KIT=$(CHECK_KIT) DESIGN=$(GRT_DB) UNIT=$(UNIT) OUT=$(CHECK_OUT)/unit_wires THREADS=$(CHECK_THREADS) $(PNR_RUN) \
+	  scripts/unit_wires.tcl > $(CHECK_OUT)/unit_wires/$(UNIT).log 2>&1 || { tail -5 $(CHECK_OUT)/unit_wires/$(UNIT).log; exit 1; }
+	@grep '^unit_wires:' $(CHECK_OUT)/unit_wires/$(UNIT).log
 
 # slack lost from each stage to sign-off, against the committed margins
 check-margins: $(foreach stage,synthesis placement clock_tree global_route final,$(CHECK_OUT)/$(stage)/done)
