@@ -14,7 +14,6 @@
     "rtl/phv_writeback.sv",
     "rtl/phv_deparse_fetch.sv",
     "rtl/phv_dp_prefix_count.sv",
-    "rtl/phv_dp_shift_stage.sv",
     "rtl/phv_dp_packer.sv",
     "rtl/phv_dp_output.sv",
     "rtl/phv_deparser.sv",
