@@ -435,3 +435,110 @@ results, and V1 and V2 the bench. None changed the RTL.
        one more of that kind (every bank writing during reset) and an APB
        request register reloaded while APB holds its inputs stable.
 
+
+Two-buffer deparse path
+-----------------------
+
+Release 1.1 replaces the deparse path's copies of each record with two record
+buffers that the packer reads in place. A fresh review read only the
+requirements and the changed plan, worked the cases below cycle by cycle, and
+recomputed the flop table and the rate argument. The fixes are in the plan's
+Deparser section. The RTL did not change for any of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - Every record is the largest (three beats) and key requests come 2,
+       3 and 7 cycles apart in turn, a mean of 4. The key unit holds the
+       read port for up to four cycles in a row, both vector parts are held
+       when it lets go, and the read cycles in between are lost. The
+       reviewer's cycle model gives 4.67 cycles a packet, and 4.13 with
+       random gaps of 3 or 5.
+     - high
+     - None in the design. The interface states the rate with key requests
+       answered promptly, and the plan now says that bursty key requests
+       lose read-port cycles. Release 1.0, with four record copies, loses
+       them as well. In a copy of the workload run with only the largest
+       records and a key request raised in a cycle by chance, release 1.0
+       and 1.1 give 4.288 and 4.248 cycles a packet at 30%, 4.056 and 4.047
+       at 50%, and 4.003 and 4.003 at 70%. A third vector part would cost
+       888 flops, above the 4,500 of the size target. Listed as a known
+       limit.
+     - Workload run: 4.000 with prompt key requests. ``make bench-stress``
+       (``scripts/bench_stress.sh``, only the largest records): 4.000, and
+       the figures above with ``-k 30``, ``50`` and ``70``, and ``-r`` on
+       release 1.0's RTL.
+   * - D2
+     - The rate argument counted the turn-round from beat 1 and read
+       "word 1 lands three cycles later" as one cycle later than the RTL
+       captures it, so its 3.5 cycles a packet did not follow.
+     - medium
+     - The plan gives the turn-round cycle by cycle: beat 0 in cycle t, the
+       next words granted in t + 1 and t + 2, word 1 captured at the end of
+       t + 4, beat 0 in t + 5. That is 5 cycles a buffer, or 7 when the key
+       unit holds the port in t + 1 and t + 2.
+     - Workload run and the largest-record copy of it, both 4.000.
+   * - D3
+     - The flop table's fetch control row and sum did not follow from the
+       listed contents, and the sizes, chains, clock sinks and region table
+       still gave release 1.0's counts.
+     - low
+     - Recounted from the synthesized netlist (4,110 flops in the deparse
+       path), and every dependent figure taken again from the 1.1 runs.
+     - Synthesis and make place at the 1.1 RTL, flops counted by unit.
+   * - D4
+     - "``dp_ready`` goes only into a register", read literally, cannot
+       advance the output register, so a beat would be taken twice.
+     - medium
+     - The plan says that ``dp_ready`` reaches only the output stage,
+       through the enables of the output and skid registers and their
+       valid flags, and that the packer sees a registered ready.
+     - Bench runs backpressure and random, which check that every beat is
+       taken once.
+   * - D5
+     - A core reset after beats 0 and 1 of a three-beat packet have left
+       clears beat 2 and both buffers, and the plan gave no outcome at the
+       deparse port.
+     - medium
+     - The plan states the interface's outcome: the cut packet ends
+       without ``dp_last`` and the next starts with ``dp_first``. The part
+       flags, read tags, packer and output stage have reset values.
+     - Bench run core_reset.
+   * - D6
+     - The profile mask is read when a packet takes its buffer, which
+       depends on ``dp_ready`` history, so a packet in flight during an
+       APB mask write may leave with either mask.
+     - medium
+     - The plan states that either mask is allowed, as the interface's
+       rule for an APB write and a packet's table read does.
+     - Bench run tables, which accepts only the outcomes that the
+       interface allows.
+   * - D7
+     - 10 kept containers and 64 head bytes: the rotation of beat 1 would
+       bring head bytes 0 to 23 into lanes 40 to 63 again.
+     - low
+     - No fault in the design: head lanes sent in earlier beats are cut
+       before the rotation, so those lanes are zero. The plan now says so.
+     - Every run compares each beat's 64 bytes, those at and above
+       ``dp_bytes`` included.
+   * - D8
+     - "The packer takes a record only at the edge that writes its last
+       part" reads as a deadlock when the packer is busy at that edge.
+     - low
+     - Reworded to "no earlier than that edge".
+     - Bench run back_to_back.
+
+Cases worked without a fault: ``dp_ready`` low for 100 cycles, with the next
+packet taking a vector part but no head part; a packet with no container kept
+and 0 or 64 head bytes; 16 kept with 64 head bytes and 24 kept with none; the
+largest record followed by the smallest and the reverse; selects landing no
+later than word 1; slot release and reuse with reads in flight; a write-back
+to a slot being read, which is dropped and counted; and packet order across
+the two buffers.

@@ -9,7 +9,7 @@ deparses the final vector with the head bytes toward the traffic manager. The
 block is built in ASAP7 for a core clock of 943 ps (1.06 GHz) and sustains one
 packet every four cycles (265 Mpps).
 
-The block is one flat level, ``genoa_phv``. At about 69,000 placed cells it
+The block is one flat level, ``genoa_phv``. At about 61,500 placed cells it
 fits one layout run, and a partition boundary would cut the gather bus between the
 vector banks and the key crossbar, which is the most critical wiring of the
 block. The ports, data formats, register map, error outcomes and the cases
@@ -54,9 +54,10 @@ Module                  Function
                         registers at the north edge
 ``phv_writeback``       two-entry input buffer, decode into masked bank writes, a write
                         queue per bank
-``phv_deparse_fetch``   reads the final vector and head bytes of the next packet into a
-                        read-ahead record and frees the slot
-``phv_deparser``        compaction, packing and the output registers at the east edge
+``phv_deparse_fetch``   reads the final vector and head bytes of the next packet into one
+                        of two record buffers, forms its packing plan and frees the slot
+``phv_deparser``        packing from the record buffers and the output registers at the
+                        east edge
 ``phv_config``          profile tables and error counters in the ``clk`` domain, and the
                         APB slave in the ``pclk`` domain
 ======================= ===================================================================
@@ -181,21 +182,101 @@ of them have issued.
 Deparser
 --------
 
-The deparse fetch takes the oldest packet of the deparse queue, reads its two
-vector words, its head bytes and its profile mask, and passes the record
-(vector, mask, head bytes, head byte count) to the deparser. The slot is freed
-once the record is read. The deparser takes a record at least once in three
-cycles while ``dp_ready`` is high and does not limit the sustained rate.
+The deparse path holds at most two records, one in each of two record
+buffers in the deparse fetch. The fetch takes the oldest packet of the deparse
+queue, reads its two vector words and its head bytes into the packet's
+buffer, and works out its packing plan from the profile mask. The packer in
+the deparser reads the record where it lies and emits its beats through the
+output registers at the east edge. No record is copied on its way.
 
-The kept containers are compacted by a five-stage shift network. Each
-container moves down by the number of dropped containers below it, a prefix
-count that is computed one stage ahead. The packer then joins the compacted
-containers and the head bytes into 64-byte beats. Its running byte offset
-(7 bits) and the rotation that it selects form the only one-cycle loop of the
-block. The offset for the next beat is formed from registered counts, so the
-loop holds only the 7-bit add and the select, about nine gates. The output
-registers and a two-entry skid buffer sit at the east edge, and ``dp_ready``
-goes only into a register.
+================== ============================================ ==============
+Register set       Contents                                     Flops at N = 24
+================== ============================================ ==============
+record buffer (2)  vector words 0 and 1 as read (N x 32 bits),  2 x 1,431
+                   head bytes with those at and above the
+                   count cleared (512), source container of
+                   each packed position (N x 5), lanes of
+                   beats 0 and 1, last beat and its byte count
+                   (19), head byte count (7), part and busy
+                   flags (5)
+fetch control      current packet (23), slot release (7), read  93
+                   tags (8), profile mask with its valid and
+                   buffer flags (28), kept counts below each
+                   group of four and in all (27)
+packer             plan of the record being sent (14), offset,  110
+                   rotation, room and step (18), lane masks of
+                   the next beat (72), beat, buffer pointers
+                   and valid (6)
+output             output registers and one skid entry,         1,045
+                   2 x 521, and their valid and ready
+================== ============================================ ==============
+
+These sum to 4,110 flops at N = 24, which is also the count of the
+synthesized netlist (Sizes and margins), against 7,788 for the fetch and
+deparser of release 1.0. That design copied each record through a second
+read-ahead record, two input stages and the packer's own record.
+
+Each set is there for the rate. A record is needed at most once in four
+cycles and leaves in at most three beats, but landing it takes longer. A
+vector word is captured at the end of the second cycle after its grant, the
+key unit goes first at the read port, and the packer can take a record no
+earlier than the edge that writes its last part. One buffer would therefore
+give at least seven cycles a packet for the largest record, so two are
+needed, and a buffer is shared out in parts to take up the key unit's delays:
+
+* The vector part (both words and the position selects) is taken by the next
+  packet in the cycle in which the last beat that holds containers leaves.
+  That is beat 0, or beat 1 when more than 16 containers are kept.
+* The head part is read once the record has left, because head data is
+  captured at the end of the cycle after its grant.
+* The plan (lanes, last beat and byte count) is copied into the packer when it
+  takes a record, because the next packet's plan may land in the buffer while
+  the last beat is still being sent.
+
+The largest record (three beats, at least 17 containers kept) sends beat 0 in
+cycle t and beat 1 in cycle t + 1. The next packet for that buffer takes the
+vector part in cycle t + 1 and can be granted its words in cycles t + 1 and
+t + 2. Word 1 is captured at the end of cycle t + 4, the packer takes the
+record at that edge, and its beat 0 leaves in cycle t + 5. The buffer thus
+turns round in five cycles, or in seven when the key unit holds the read port
+in cycles t + 1 and t + 2. The two buffers then allow a packet every 2.5 or
+3.5 cycles, and the packer one every three, against the four that the rate
+needs. This holds while key
+requests come promptly, which is the condition under which the interface
+states the rate. A key unit that holds the port for longer runs, as when key
+requests come in bursts, delays the words further, and the read port cycles
+that it leaves while both vector parts are held are lost. The fetch frees
+the slot once its last read is issued, as before.
+
+The profile mask is read when a packet takes its buffer, so a packet in
+flight during an APB write to its mask sees the mask before or after the
+write, as the interface allows. The kept count below each container takes two
+registered steps, the count below each group of four and then the count
+inside the group. The select of packed position q is then formed by decoding,
+for every kept container, whether exactly q kept containers lie below it, and
+is written into the buffer two cycles after the mask. It cannot land after
+word 1.
+
+The packer forms each beat from the buffer that it is sending, selected by a
+registered one-hot pointer. Packed position q takes the container that its
+select names. Beat 0 takes positions 0 to 15 and beat 1 the rest, and the
+head bytes fill the lanes above the containers. Head lanes sent in earlier
+beats are cut before the rotation, so no head byte is sent twice and the
+lanes above the last byte are zero. The packer's running byte offset (7 bits)
+and the rotation that it selects form the only one-cycle loop of the block.
+The offset for the next beat is formed from registered counts, so the loop
+holds only the 7-bit add and the select, about nine gates. Beside the loop
+the packer registers the lane masks of the next beat (head lanes not yet sent,
+for each buffer, and the lanes that take containers), so that the wide beat
+assembly starts from flops.
+
+The output registers and a skid entry sit at the east edge. ``dp_ready``
+reaches only this output stage, through the enables of the output and skid
+registers and their valid flags. The packer sees a registered ready, and a
+beat that it offers while the output stalls lands in the skid entry. A core
+reset clears the buffers' part flags, the read tags, the packer and the
+output stage. A packet of which some beats have left then ends without
+``dp_last``, as the interface states.
 
 Slot life and ordering
 ----------------------
@@ -294,9 +375,8 @@ The block has full scan with 16 chains. Chains 0 to 14 are on ``clk`` and
 balanced, and chain 15 is on ``pclk``. Flops are swapped to scan flops after
 the floorplan and stitched by location after the first global placement, so
 the RTL drives ``scan_out`` low and leaves ``scan_in`` unread. At N = 24 the
-``clk`` chains hold 1,138 or 1,139 flops each and the ``pclk`` chain 81, so a
-pattern shifts in about 11.4 us at 10 ns (make place, build/genoa_phv, commit
-328cf7e). No chain ends on the first stage of a synchronizer.
+``clk`` chains hold 893 flops each and the ``pclk`` chain 81, so a pattern
+shifts in about 8.9 us at 10 ns (run r11_sizing). No chain ends on the first stage of a synchronizer.
 
 In ``shift`` mode ``scan_en`` is 1, all clock gates are open through their
 test enables, both clocks run at 10 ns, and each port has 40% of its clock
@@ -312,63 +392,60 @@ The first plan estimated about 55,000 cells at N = 32, 13,700 of them flops,
 and took 50,000 cells of 0.2 um2 for the floorplan. The first full synthesis
 gave far more, so the delivered size was chosen from measured counts. The
 specification accepts 24 to 32 containers, and N = 24 comes nearest its
-50,000 placed cells.
+50,000 placed cells. The counts below are those of release 1.1, whose deparse
+path holds two records in place of four copies.
 
 === ===== ====== ========= ============ ============
 N   Banks Cells  Registers Area (um2)   Placed cells
 === ===== ====== ========= ============ ============
-32  8     72,847 19,407    11,188       80,935
-28  7     66,857 18,283    10,312       not placed
-24  6     61,381 17,162    9,478        68,726
+32  8     67,597 14,993    10,313       not placed
+28  7     60,427 14,237    9,383        not placed
+24  6     54,791 13,484    8,551        61,478
 === ===== ====== ========= ============ ============
 
 Cells, registers and area are those of the synthesis summary. Cells and area
 count standard cells alone, and the registers include the macros. Placed cells
-leave out the taps and end caps. The figures come from these runs:
+leave out the taps and end caps. Every figure is from commit b60494e, N = 28
+and 32 by synthesis alone with ``NUM_CONTAINERS`` changed in a copy of the RTL,
+and N = 24 by make place (run r11_sizing). At release 1.0 the same sizes gave
+72,847, 66,857 and 61,381 cells.
 
-* N = 32: make place, build/flow, commit 7071bca
-* N = 28: synthesis alone, build/size_n28, commit 72bcea0 with
-  ``NUM_CONTAINERS`` set to 28
-* N = 24: make place, build/genoa_phv, commit 328cf7e (synthesis in
-  build/size_n24 at commit 72bcea0 gave the same 61,381 cells)
+The block therefore holds about 55,000 synthesized and 61,500 placed cells at
+N = 24, about 23% more than the first plan's 50,000. Placement adds 3,018
+port buffers and inverters and about 3,700 buffers from timing-driven global
+placement and the repair after it.
 
-The block therefore holds about 61,000 synthesized and 69,000 placed cells at
-N = 24, about 37% more than the first plan's 50,000. Placement adds 2,007 port
-buffers and about 5,340 buffers from timing-driven global placement and the
-repair after it.
-
-At N = 32 the flops explain about a third of the excess over the estimate.
 The table compares the estimate with the flops of the synthesized netlists,
-counted by unit.
+counted by unit, and with release 1.0 at N = 24.
 
-======================== ======== ====== ======
-Unit                     Estimate N = 32 N = 24
-======================== ======== ====== ======
-parser input             550      543    539
-slot manager and queues  1,800    2,717  2,717
-vector store             0        656    492
-key unit                 1,700    2,169  1,913
-write-back               2,800    2,190  1,856
-deparse fetch            1,600    3,194  2,666
-deparser                 3,300    5,948  5,122
-configuration            1,950    1,975  1,844
-reset registers          0        5      5
-total                    13,700   19,397 17,154
-======================== ======== ====== ======
+======================== ======== ====== ====== =============
+Unit                     Estimate N = 32 N = 24 N = 24, 1.0
+======================== ======== ====== ====== =============
+parser input             550      543    539    539
+slot manager and queues  1,800    2,717  2,717  2,717
+vector store             0        656    492    492
+key unit                 1,700    2,169  1,913  1,913
+write-back               2,800    2,190  1,856  1,856
+deparse fetch            1,600    3,565  2,955  2,666
+deparser                 3,300    1,163  1,155  5,122
+configuration            1,950    1,975  1,844  1,844
+reset registers          0        5      5      5
+total                    13,700   14,983 13,476 17,154
+======================== ======== ====== ====== =============
 
-Most of the extra flops lie in the deparse path. The fetch holds two
-read-ahead records, and the deparser has two input stages ahead of the packer
-besides the packer and output registers, 9,142 flops at N = 32 against 4,900
-estimated. The slot manager's queues and per-slot tables add about 900 flops,
-and the registered bank writes of the vector store 656. The write-back, with
-its two-entry buffer and write queues, came out about 600 below its estimate.
+The deparse path, 4,110 flops at N = 24 and 4,728 at N = 32, now stays
+within the first plan's 4,900. The fetch holds the two record buffers, which
+grow with N, and the deparser the packer and the output stage, which do not.
+The slot manager's queues and per-slot tables still add about 900 flops over
+the estimate, and the registered bank writes of the vector store 656. The
+write-back, with its two-entry buffer and write queues, came out about 600
+below its estimate.
 
-The other cells, about 53,000 at N = 32 against 41,000 estimated, cannot be
-split by unit because synthesis flattens the logic. The largest logic that
-grows with N is the key crossbar. It is bit-sliced, so each of the 512 key
-bits has its own selection among N container bits, and the one-hot selects of
-the 16 key slots fan out to all 32 slices. From N = 32 to 24 the other cells
-fall by about 9,200.
+The other cells, about 41,000 at N = 24, cannot be split by unit because
+synthesis flattens the logic. The largest logic that grows with N is the key
+crossbar. It is bit-sliced, so each of the 512 key bits has its own selection
+among N container bits, and the one-hot selects of the 16 key slots fan out
+to all 32 slices.
 
 Core and macros
 ~~~~~~~~~~~~~~~
@@ -377,12 +454,13 @@ The 8 macros take 6 x 280.9 + 2 x 1,556.1 = 4,797.6 um2 (8.36 x 33.6 um and
 33.25 x 46.8 um). Utilization is counted as cells, taps and macros over the
 core at the start of placement, and the target is 48%. The floorplan script
 sizes the core from the synthesized netlist after the flops are swapped to
-scan flops, 10,728.6 um2 of cells, and adds the macros and the taps. At 1.3:1
-and rounded to whole rows and sites, the core is 206.064 x 158.490 um
-(32,659 um2), and the starting utilization is 47.9%. The die adds 2.808 um at
-the sides and 2.160 um at top and bottom, so it is 211.680 x 162.810 um.
-After placement the utilization is 49.9% (make place, build/genoa_phv, commit
-328cf7e).
+scan flops, 9,533.8 um2 of cells, and adds the macros and the taps. At 1.3:1
+and rounded to whole rows and sites, the core is 197.964 x 152.280 um
+(30,146 um2), and the starting utilization is 47.9%. The die adds 2.808 um at
+the sides and 2.160 um at top and bottom, so it is 203.580 x 156.600 um
+(31,880.6 um2), 7.5% less than release 1.0's 211.680 x 162.810 um and within
+the specification's die-area goal of 34,464 um2. After placement the
+utilization is 49.8% (run r11_sizing, commit b60494e).
 
 Pin density
 ~~~~~~~~~~~
@@ -397,20 +475,19 @@ M6 (0.064 um), with the pins of each span alternating between the two layers.
 ====== ============================= ===== ========= ========= ==========================
 Edge   Span used                     Pins  Spacing   Per layer Tracks per pin of a layer
 ====== ============================= ===== ========= ========= ==========================
-north  key, east 60% (127 um)        521   0.24 um   0.49 um   10 on M5, 7 on M7
-north  write-back, west 40% (85 um)  312   0.27 um   0.54 um   11 on M5, 8 on M7
-west   whole edge (163 um)           543   0.30 um   0.60 um   12 on M4, 9 on M6
-east   above the head banks (113 um) 523   0.22 um   0.43 um   9 on M4, 6 on M6
-south  west of the head banks        116   0.94 um   1.9 um    39 on M5, 29 on M7
-       (109 um)
+north  key, east 60% (122 um)        521   0.23 um   0.47 um   10 on M5, 7 on M7
+north  write-back, west 40% (81 um)  312   0.26 um   0.52 um   11 on M5, 8 on M7
+west   whole edge (157 um)           543   0.29 um   0.58 um   12 on M4, 9 on M6
+east   above the head banks (107 um) 523   0.20 um   0.41 um   8 on M4, 6 on M6
+south  west of the head banks        116   0.88 um   1.8 um    37 on M5, 28 on M7
+       (102 um)
 ====== ============================= ===== ========= ========= ==========================
 
-The north edge carries 833 pins in 211.7 um, one every 0.25 um on average.
+The north edge carries 833 pins in 203.6 um, one every 0.24 um on average.
 The spans above are the room that each group may use. The pin placer draws
-each group toward its port registers and used less of it in the placed run:
-the deparse pins take y = 57 to 97 um of the east edge, the key pins x = 85
-to 168 um and the write-back pins x = 32 to 76 um of the north edge, at two
-tracks or more apart (make place, build/genoa_phv, commit 328cf7e).
+each group toward its port registers and used less of it in run r11_sizing:
+43 um of the east edge for the deparse pins, and 95 um and 41 um of the north
+edge for the key and write-back pins, at two tracks or more apart.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -458,17 +535,18 @@ their clocks (144 on each vector bank, 264 on each head bank), each with the
 50 ps hold.
 
 After placement at N = 24, with ideal clocks and the derate, the worst path
-from a macro's read data has 320 ps of slack (a vector bank into the deparse
-fetch) and the worst path into a macro input 231 ps (make place,
-build/genoa_phv, commit 328cf7e). Both figures are estimates.
+from a macro's read data has 421.6 ps of slack (a vector bank into the key
+unit's gather register) and the worst path into a macro input 199.3 ps (the
+vector store's write mask into bank 4), in run r11_sizing. Both figures are
+estimates.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
 
 The tree must reach all sinks within 350 ps at SS so that the block balances
-with the parser and stage blocks. At N = 24 its sinks are the 17,073 flops of
-the 15 ``clk`` scan chains, 95 clock gates and 14 SRAM clock pins (``rclk`` and
-``wclk`` of each of the 6 vector banks and ``clk`` of each head bank), 17,182
+with the parser and stage blocks. At N = 24 its sinks are the 13,395 flops of
+the 15 ``clk`` scan chains, 94 clock gates and 14 SRAM clock pins (``rclk`` and
+``wclk`` of each of the 6 vector banks and ``clk`` of each head bank), 13,503
 in all. The 81 flops of the ``pclk`` chain are on the ``pclk`` tree. Clock slew
 at register pins is at most 60 ps at the typical corner. The 350 ps is also the
 clock path on which the 5% OCV of the port budgets is taken.
@@ -487,25 +565,29 @@ power at the slow corner.
 
 The flow estimates the drop after placement, with an input activity of 0.1 in
 place of the workload and the macro figures above, fed at the M9 pins. It
-gives 9.1 mV (1.44%) on VDD and 8.3 mV (1.32%) on VSS for 81 mW in all (make
-place, build/genoa_phv, commit 328cf7e). Sign-off's figure with the
-workload's power has not been run yet.
+gives 11.2 mV (1.78%) on VDD and 9.8 mV (1.56%) on VSS for 88.3 mW in all
+(run r11_sizing).
+That activity is higher than the workload's, so the estimate lies above the
+sign-off figure, which takes the workload's activity and is given with the
+final run in the README.
 
 First floorplan
 ---------------
 
 North is up and coordinates are in um from the lower left corner of the die
-(211.680 x 162.810 um), whose core runs from (2.808, 2.160) to (208.872,
-160.650). The plan follows the data flow: the parser enters at the west edge
+(203.580 x 156.600 um), whose core runs from (2.808, 2.160) to (200.772,
+154.440). The plan follows the data flow: the parser enters at the west edge
 and writes across the bank row, the key crossbar takes the gather bus north to
 the key pins, the write-back comes down from the north, and the deparser reads
 the bank row and the head banks and leaves at the east edge. The figures below
-are those of the floorplan and placement at N = 24 (make place,
-build/genoa_phv, commit 328cf7e).
+are those of the floorplan, placement and global route at N = 24 of release
+1.1 (run r11_sizing and its global route, commit 8b1e53c). The scripts place
+every macro, channel, pin span and port strip from the outline, so the smaller
+outline of release 1.1 moved them without a change of script.
 
 Vector bank row. The 6 vector banks stand in one row just south of the key
-crossbar band, which takes the top 36% of the core height (57 um). The row
-runs from y = 69.12 to 102.72. The banks form three facing pairs. The left
+crossbar band, which takes the top 36% of the core height (55 um). The row
+runs from y = 64.80 to 98.40. The banks form three facing pairs. The left
 bank of each pair is mirrored (MY) and the right bank is unrotated (R0). Both
 pin edges then face a shared channel that holds the read capture, the gather
 register bits and the write multiplexers of the pair. A pair is 2 x 8.36 + 14
@@ -515,12 +597,12 @@ and the pairs lie 2 um apart.
 ===== ================ ====================== =================
 Pair  Banks (MY, R0)   Bank x                 Channel x
 ===== ================ ====================== =================
-1     0, 1             18.144, 42.768         26.504 to 42.768
-2     2, 3             53.136, 77.760         61.496 to 77.760
-3     4, 5             88.128, 112.752        96.488 to 112.752
+1     0, 1             18.144, 42.792         26.504 to 42.792
+2     2, 3             53.136, 77.784         61.496 to 77.784
+3     4, 5             88.128, 112.776        96.488 to 112.776
 ===== ================ ====================== =================
 
-Each channel has 14.26 um of rows between the halos. The row runs from the
+Each channel has 14.29 um of rows between the halos. The row runs from the
 parser strip at x = 18.1 to x = 121.1. The outline and the row are laid out
 for N = 24 alone.
 
@@ -534,50 +616,52 @@ edge has a 14 um channel for the read capture and the hold buffers. The
 
 Head banks. The two head banks stand side by side at the south edge, east of
 centre and against the east edge of the core, unrotated, each with its 14 um
-pin channel to the west. They lie at x = 125.712 and 175.392, from y = 2.16 to
-48.96. With their halos and channels they take 99 x 48 um, from x = 109.7 to
+pin channel to the west. They lie at x = 117.504 and 167.184, from y = 2.16 to
+48.96. With their halos and channels they take 99 x 48 um, from x = 102.5 to
 the east edge of the core.
 
 Regions. The flow binds only the port registers, to strips 14 um deep along
 the edge of their port. The rest is placed freely, and the placer puts some
-units elsewhere than the data flow suggests: the write-back next to the south
-side of the bank row, and the slot manager and the configuration along its
-north side, near the key unit that reads their queue and tables. Setup is met
-after this placement with ideal clocks (worst +44.2 ps at SS).
+units elsewhere than the data flow suggests: the write-back beside the west
+end of the bank row, the slot manager above the bank row near the key unit
+that reads its queue, and the configuration in the south-west beside the APB
+pins.
 
 ======================== ============================== ====== ===============
 Unit                     Planned region                 Flops  Placed centroid
 ======================== ============================== ====== ===============
-parser input             strip along the west edge      539    (10, 46)
-key unit                 band above the bank row, key   1,913  (130, 128)
+parser input             strip along the west edge      539    (12, 48)
+key unit                 band above the bank row, key   1,913  (139, 125)
                          outputs on the north edge
                          east of x = 85
-write-back               north-west, above the banks    1,856  (57, 68)
+write-back               north-west, above the banks    1,856  (50, 67)
                          it writes
-vector store             around the bank row            492    (62, 64)
-deparse fetch            east of the bank row, above    2,666  (139, 67)
+vector store             around the bank row            492    (61, 60)
+deparse fetch            east of the bank row, above    2,955  (146, 73)
                          the head banks
-deparser                 east of the bank row, outputs  5,122  (160, 75)
+deparser                 east of the bank row, outputs  1,155  (182, 73)
                          on the east edge
-slot manager             south of the bank row, west    2,717  (36, 98)
-                         of the head banks
-configuration, APB slave south of the bank row, west    1,844  (90, 104)
-                         of the head banks
+slot manager             north-west, above the bank     2,717  (58, 119)
+                         row
+configuration, APB slave south, west of the head banks  1,844  (90, 31)
 ======================== ============================== ====== ===============
 
-The placed centroid is the mean position of the unit's flops. Over the free
-core the cells take 42% of the area. The band above the bank row is at 40%,
-which leaves room for the crossbar's wires. The densest part, at 53%, lies
-east of the bank row between the head banks and that band (87 x 54 um), where
-the deparser and the deparse fetch sit, and it is the region to widen first if
-routing fails there. The trial global route after placement has no overflow.
-Its tightest area (119% of what detailed routing can fill) is at the west pin
-edge of bank 3, and 1.6% of the die is above 100%.
+The placed centroid is the mean position of the unit's registers at global
+route (``make unit-wires``). Binding the write-back to its planned region
+above the bank row was tried on this outline and not kept (run
+grt_writeback_region): it shortened the write-back's own wire by 10% and
+gained 23 ps on its worst endpoint, but placement's worst slack fell from
+83.5 to 36.9 ps, the clock gates lost 9 ps at global route and the first
+route's overflow rose from 161 to 420. The trial global route after placement
+has no overflow. The first global route of the routing stage has 161
+overflowed edges (6 on horizontal layers and 1 on vertical at worst), and
+its tightest area, 102% of what detailed routing can fill, lies below the
+south-west corner of bank 1.
 
 Pins. The parser pins take the west edge, the deparse pins the east edge above
 the head banks, the write-back pins the west 40% of the north edge and the key
 pins the rest of it. The APB and scan pins and ``pclk`` and ``presetn`` take
-the south edge west of the head banks (x below 108.7), and ``clk`` and
+the south edge west of the head banks (x below 102.5), and ``clk`` and
 ``rst_n`` sit at the centre of the south edge.
 
 Power grid
