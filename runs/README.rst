@@ -3,15 +3,17 @@ Runs
 
 Runs of the block, each made from the flow as committed then. The sizing and
 placement runs used ``BUILD=build/genoa_phv``, the layout runs from the clock
-tree on ``BUILD=build/pd``, and the last five rows are ``make signoff`` in a
-fresh clone. ``grt_clock_spef`` was stopped after the sign-off's timing
+tree on ``BUILD=build/pd``, and the last five rows of release 1.0 are ``make
+signoff`` in a fresh clone. The rows from ``r11_sizing`` on are release 1.1,
+on its smaller outline. ``grt_clock_spef`` was stopped after the sign-off's timing
 checks, and ``signoff_clock_rc`` rebuilt the layout of ``signoff_clean``.
 Slacks are the worst over both modes: setup at SS, hold over SS, TT and FF. Up
 to the route they are the flow's own estimates, from there on extracted, and
 the sign-off's where the stage says so. Overflow is the global route's,
 counted against the capacity left after the 0.25 reserve on every signal
 layer. Area is that of the cells, taps and macros, and utilization counts it
-over the core (32,659 um2 at 24 containers).
+over the core (32,659 um2 at 24 containers in release 1.0, 30,146 um2 in
+release 1.1).
 
 ======================== ============== ========== ======== ========= ========== ========= ============ =============
 Run                      Stage reached  WNS (ps)   TNS (ps) Hold (ps) Overflow   DRC       Utilization  Area (um2)
@@ -29,6 +31,10 @@ Run                      Stage reached  WNS (ps)   TNS (ps) Hold (ps) Overflow  
 `signoff_clock_rc`_      sign-off PASS  +114.5     0        +6.0      98         0 (0)     52.2%        17,045
 `signoff_hold_margin`_   sign-off PASS  +114.1     0        +9.8      98         0 (0)     52.5%        17,154
 `signoff_release`_       sign-off PASS  +113.7     0        +9.6      98         0 (0)     52.5%        17,028
+`r11_sizing`_            placement      +83.5      0        \-        0          \-        49.8%        15,013
+`grt_writeback_region`_  global route   +30.6      0        +8.5      161        \-        52.0%        15,676
+`trial_two_buffer`_      GDS, checks    +120.8     0        +10.1     161        0         52.2%        15,624
+`signoff_release_1_1`_   sign-off PASS  +126.7     0        +9.7      161        0 (0)     52.2%        15,624
 ======================== ============== ========== ======== ========= ========== ========= ============ =============
 
 The sizing row gives the synthesized cell area at 24 containers (9,478 um2)
@@ -51,15 +57,21 @@ sign-off deck outside the rules that stock blocks break too.
 .. _signoff_release: signoff_release.rst
 .. _r01_sizing: r01_sizing.rst
 .. _r02_place_n24: r02_place_n24.rst
+.. _r11_sizing: r11_sizing.rst
+.. _grt_writeback_region: grt_writeback_region.rst
+.. _trial_two_buffer: trial_two_buffer.rst
+.. _signoff_release_1_1: signoff_release_1_1.rst
 
-.. image:: signoff_release.png
+.. image:: signoff_release_1_1.png
    :width: 640
 
-The picture is the signed-off layout of the final run (``signoff_release``),
-signal wires without the power grid, and ``signoff_release_units.png`` its
-cells coloured by unit (``make units-picture``). ``signoff_hold_margin.png``
+The picture is the signed-off layout of release 1.1's final run
+(``signoff_release_1_1``), signal wires without the power grid, and
+``signoff_release_1_1_units.png`` its cells coloured by unit (``make
+units-picture``). ``signoff_release.png`` and ``signoff_release_units.png``
+are those of release 1.0's final run. ``signoff_hold_margin.png``
 is the layout of ``signoff_hold_margin``, ``signoff_clean.png`` that of
 ``signoff_clean`` and ``signoff_clock_rc``, ``final.png`` that of
 ``signoff_final`` and ``route_clean.png`` the first clean route.
-``views_release.rst`` records the read-back of the final run's hand-off
-views.
+``views_release.rst`` and ``views_release_1_1.rst`` record the read-back of
+each release's hand-off views.
