@@ -41,7 +41,9 @@ flops for scan flops. Global placement stitches the chains by location.
 Placement buffers the ports, repairs slew and capacitance with ``scan_en``
 freed from its case analysis, repairs setup and legalizes. The clock tree and
 global route stages repair both modes at every corner, each with its own
-setup and hold margin. ``make signoff`` rebuilds the level from the kit to the
+setup and hold margin. Global route repairs setup to its stage margin and
+5 ps more (``route(setup_margin)`` 95 ps), so that it leaves the stage with
+the slack that sign-off can still take. ``make signoff`` rebuilds the level from the kit to the
 GDS, runs the sign-off command and then ``make own-checks``.
 
 The port registers are bound to strips along the edge of their port, and the
@@ -98,23 +100,27 @@ the floorplan, and the clock gates are instantiated behind the
 Runs named here
 ---------------
 
-The RC values, the margins and the results below come from two runs of the
-flow through the final stage, made one after the other while the clock tree
-and routing stages were brought up, and kept under ``build/checks/`` with
-their timing:
+The RC values, the margins and the results below come from these runs, each
+kept with its timing under ``build/checks/`` and recorded in ``runs/``:
 
-========= ======================================== =========================
-Run       Layout                                   Setup at SS (flow's
-                                                   report)
-========= ======================================== =========================
-pd_run1   detailed route with 1,089 router         +108.2 ps at global route
-          violations left
-pd_run2   detailed route with no violation left,   +13.9 ps at global route,
-          final database written                   +23.0 ps final
-========= ======================================== =========================
+==================== ========= ============================================ ==================
+Run                  Release   Layout                                       Sign-off command
+==================== ========= ============================================ ==================
+pd_run1              1.0       detailed route with 1,089 router violations  not run
+pd_run2              1.0       detailed route with no violation left,       not run
+                               final database written
+signoff_clean        1.0       ``make signoff`` from a clean checkout       SIGNOFF PASS
+grt_clock_spef       1.0       flow to the ECO, sign-off timing only        slack checks only
+signoff_hold_margin  1.0       ``make signoff``                             SIGNOFF PASS
+signoff_release      1.0       ``make signoff``, release 1.0                SIGNOFF PASS
+trial_two_buffer     1.1       flow to GDS, own checks                      some checks only
+signoff_release_1_1  1.1       ``make signoff``, release 1.1                SIGNOFF PASS
+==================== ========= ============================================ ==================
 
-Neither has been through the sign-off command. Each check below, and each
-result, reads the stage databases of one run only.
+The signal values of the RC tables were fitted on pd_run2 and the clock
+values on signoff_clean. The margins were derived from pd_run2 to
+signoff_hold_margin and held on signoff_release and on both runs of release
+1.1. Each check reads the stage databases of one run only.
 
 RC tables
 ---------
@@ -253,6 +259,8 @@ clock values, OpenROAD     signoff_release      101 of 1,160       -70.4 to +23.
                                                                    mean -7.1
 short nets from pins,      signoff_release      89 of 1,174        -70.1 to +25.5 ps,   +0.18%
 OpenROAD                                                           mean -4.7
+short nets from pins,      signoff_release_1_1  336 of 1,381       -67.1 to +41.8 ps,   -0.29%
+OpenROAD                                                           mean -9.6
 ========================== ==================== ================== ==================== ============
 
 The fourth row times the global route of ``signoff_clean`` again with the
@@ -292,6 +300,17 @@ the average that the values are fitted to. An estimate by length cannot see
 that, and the requirement stays open after four estimates (the starting
 values, the fitted values, the clock values with one timer and the short nets
 from their pins).
+
+Release 1.1 kept the values and the estimate, as it was asked to. Its final
+run misses on 336 endpoints (the last row), 205 of them the slot manager's
+deparse queue entries, which share their write enables and data, so that one
+estimate error is counted many times. 52 of the 336 have a cell changed on
+their path after global route. A new fit on the trial layout of release 1.1,
+``trial_two_buffer``, moved no signal layer's value by more than 8% (M4
+capacitance +6.2%, M6 resistance -7.6%) and the clock values of M2, M6 and
+M7 by up to 49%. It was not committed, because it would have given the final
+run a layout that no run had tested, and its effect on the misses was not
+timed.
 
 Stage margins
 -------------
@@ -406,19 +425,26 @@ and for clock-gate enables, the worst setup slack less the stage's margin.
 Where that figure is not negative, no endpoint is expected to fail setup at
 sign-off, within the movement of the runs measured. Global route stops with
 an error when either figure is negative, so detailed routing starts only from
-a global route that keeps its margins. The final run, ``signoff_release``,
-printed:
+a global route that keeps its margins. Global route repairs setup to its data
+margin and 5 ps more, so that it reaches that figure where sizing and buffering
+can. The final runs of the two releases printed:
 
-============== ============ ============ ======== ===================
-Stage          Class        Worst slack  Margin   Slack less margin
-============== ============ ============ ======== ===================
-placement      data         71.6 ps      295 ps   -223.4 ps
-placement      gates        251.8 ps     320 ps   -68.2 ps
-clock tree     data         57.6 ps      170 ps   -112.4 ps
-clock tree     gates        85.8 ps      80 ps    +5.8 ps
-global route   data         104.6 ps     90 ps    +14.6 ps
-global route   gates        99.4 ps      50 ps    +49.4 ps
-============== ============ ============ ======== ===================
+============== ============ ================= ================= ========
+Stage          Class        signoff_release   signoff_release   Margin
+                                              _1_1
+============== ============ ================= ================= ========
+placement      data         71.6 ps           83.5 ps           295 ps
+placement      gates        251.8 ps          235.0 ps          320 ps
+clock tree     data         57.6 ps           48.9 ps           170 ps
+clock tree     gates        85.8 ps           61.2 ps           80 ps
+global route   data         104.6 ps          112.3 ps          90 ps
+global route   gates        99.4 ps           102.2 ps          50 ps
+============== ============ ================= ================= ========
+
+Release 1.0 repaired at global route to 5 ps and reached its margins from the
+placement that it had. The first layouts of release 1.1 left 30.6 and 42.8 ps
+there and stopped the flow (run ``trial_two_buffer``), and the repair to the
+margin gave the figures above for 222 more buffers and 909 hold buffers.
 
 Before global route the figure is negative on this block although the layout
 signs off. A margin covers the largest loss of any endpoint, and those losses
@@ -467,6 +493,27 @@ whose loss follows the slack of the final layout rather than the estimate.
 were held to, but shared every stage before the ECO with ``signoff_clean``,
 which had set them. ``signoff_release`` is the first run held to margins that
 it did not set on a layout that is new from global route on.
+
+Release 1.1 held the table unchanged on a design that set none of it: a new
+deparse path, a smaller outline and a new placement and tree. On
+``trial_two_buffer`` and on the final run ``signoff_release_1_1``, which
+rebuilt the same layout, every class held:
+
+============== ============ ================ ======== ===========
+Stage          Class        Largest loss     Margin   To spare
+============== ============ ================ ======== ===========
+synthesis      data         408.2 ps         545 ps   136.8 ps
+synthesis      gates        336.7 ps         485 ps   148.3 ps
+placement      data         189.3 ps         295 ps   105.7 ps
+placement      gates        270.7 ps         320 ps   49.3 ps
+clock tree     data         123.3 ps         170 ps   46.7 ps
+clock tree     gates        7.4 ps           80 ps    72.6 ps
+global route   data         48.2 ps          90 ps    41.8 ps
+global route   gates        16.5 ps          50 ps    33.5 ps
+============== ============ ================ ======== ===========
+
+No class lost more than the largest loss of release 1.0's runs, so no revised
+table was committed.
 
 Own checks
 ----------

@@ -44,18 +44,19 @@ both      10 ns in shift   scan shift at 100 MHz
 
 The insertion delay of ``clk`` as built, from the ``clk`` port to the
 register and SRAM clock pins on the extracted final layout of run
-``signoff_release``, with the port driven by a ``BUFx4_ASAP7_75t_R``:
+``signoff_release_1_1``, with the port driven by a ``BUFx4_ASAP7_75t_R``
+(the final stage's clock report):
 
 ====== ====================== ================ ============ ================
 Corner Registers              SRAM clock pins  Mean         Port registers
 ====== ====================== ================ ============ ================
-SS     230.1 to 309.0 ps      221.5 to 293.0   269.1 ps     within 17.0 ps
-TT     167.0 to 224.6 ps      165.3 to 216.5   196.3 ps     within 14.1 ps
-FF     131.5 to 181.3 ps      133.8 to 175.0   156.0 ps     within 13.0 ps
+SS     229.6 to 297.7 ps      234.1 to 279.7   262.5 ps     within 12.1 ps
+TT     171.6 to 221.8 ps      174.9 to 209.8   195.5 ps     within 9.4 ps
+FF     138.7 to 180.9 ps      142.4 to 171.1   158.5 ps     within 8.6 ps
 ====== ====================== ================ ============ ================
 
-``pclk`` reaches its registers in 52.6 to 64.0 ps at SS (mean 58.1 ps), 39.0
-to 47.3 at TT and 31.6 to 38.3 at FF. The chip balances the parser and the
+``pclk`` reaches its registers in 55.6 to 67.4 ps at SS (mean 61.6 ps), 41.2
+to 50.1 at TT and 33.5 to 40.9 at FF. The chip balances the parser and the
 stage blocks to the mean arrival of ``clk``, against which the port budgets
 below count. The timing models carry the insertion as clock-tree-path arcs,
 without the driving cell (see Hand-off views). Both clocks must run while
@@ -140,19 +141,19 @@ manager. The reverse signal of each handshake (``prs_ready``,
 interface. In ``shift`` mode every port has 40% of its clock period.
 
 With these budgets the worst slack of each interface on the extracted
-final layout of ``signoff_release``, timed as the views are written (without
-the input driving cell), is:
+final layout of ``signoff_release_1_1``, timed as the views are written
+(without the input driving cell), is:
 
 ============= ========== ========== ========== ==========
 Interface     Setup in   Setup out  Hold in    Hold out
               (SS)       (SS)       (FF)       (FF)
 ============= ========== ========== ========== ==========
-parser        +301.1 ps  +265.9 ps  +11.2 ps   +92.3 ps
-key           +278.5     +224.9     +29.9      +53.7
-write-back    +201.4     +185.8     +16.1      +95.8
-deparse       +140.4     +178.9     +24.4      +52.0
-APB           +5,597.8   +5,749.5   +10.1      +63.9
-scan          +324.7     +231.7     +13.1      +56.9
+parser        +283.5 ps  +296.9 ps  +15.3 ps   +87.4 ps
+key           +269.0     +245.4     +23.8      +61.4
+write-back    +202.7     +208.8     +15.7      +85.0
+deparse       +140.2     +185.2     +25.8      +57.9
+APB           +5,538.2   +5,756.7   +10.1      +63.8
+scan          +293.0     +216.8     +11.6      +60.5
 ============= ========== ========== ========== ==========
 
 The input hold slack is what the block leaves to the chip at its ports, with
@@ -180,15 +181,12 @@ Scan
 There are 16 chains. Chains 0 to 14 are on ``clk`` and chain 15 is on
 ``pclk``, with ``scan_in[k]`` and ``scan_out[k]`` at the south edge.
 ``scan_en`` opens every clock gate and selects the scan path, and must be 0
-in functional operation. In the routed netlist of ``signoff_release``:
+in functional operation. In the routed netlist of ``signoff_release_1_1``:
 
 =========== ======== ======= ===========================================
 Chains      Clock    Flops   ``scan_out`` against ``scan_in``
 =========== ======== ======= ===========================================
-0 to 3,     ``clk``  1,138   true
-5 to 8,
-10 to 13
-4, 9, 14    ``clk``  1,139   inverted
+0 to 14     ``clk``  893     inverted
 15          ``pclk`` 81      inverted
 =========== ======== ======= ===========================================
 
@@ -197,7 +195,7 @@ passes through an odd number of inversions. To shift, hold ``scan_en`` at 1,
 run ``clk`` and ``pclk`` at 10 ns (the ``shift`` constraints) and apply each
 chain's bit before the rising edge of its clock; ``scan_out[k]`` shows the bit
 that entered ``scan_in[k]`` as many edges earlier as the chain has flops, with
-the polarity above. A load takes 1,139 edges of ``clk``, and chain 15 fills
+the polarity above. A load takes 893 edges of ``clk``, and chain 15 fills
 in its first 81 ``pclk`` edges. Capture is one functional edge with
 ``scan_en`` at 0. The chains were flushed in simulation of the routed netlist
 with both clocks and with each clock alone, and stand still while their clock
@@ -207,12 +205,13 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, with pins on the M9 straps
-of its mesh (1.6 um wide at a 10 um pitch, 20 ``VDD`` and 21 ``VSS`` straps).
+of its mesh (1.6 um wide at a 10 um pitch, 19 ``VDD`` and 20 ``VSS`` straps).
 The chip grid must connect to every M9 strap. The specification allows 2% of
 0.63 V (12.6 mV) of static drop per rail at the slow corner. On
-``signoff_release`` the block's own drop, from its M9 pins to the cells with
-the workload's power and the macro estimates below, is 0.83% (5.2 mV), so the
-chip's grid down to the block's pins may take the remaining 1.17% (7.4 mV). The macros are estimated
+``signoff_release_1_1`` the block's own drop, from its M9 pins to the cells
+with the workload's power and the macro estimates below, is 1.02% (6.4 mV), so
+the chip's grid down to the block's pins may take the remaining 0.98%
+(6.2 mV). The macros are estimated
 at 4 mW for each vector bank and 6 mW for each head bank, 36 mW (57 mA at
 0.63 V) for the eight, and the drop rests on those estimates.
 
@@ -244,21 +243,22 @@ under the build folder (``build/genoa_phv/views/`` by default).
 
 Each model was read back in OpenSTA and compared with the block itself on
 its extracted parasitics, both under the views' constraints
-(``make check-views-timing``, record ``runs/views_release.rst``). Every port
-has its arcs, except eight that no path of the block times:
+(``make check-views-timing``, record ``runs/views_release_1_1.rst``). Every
+port has its arcs, except eight that no path of the block times:
 ``apb_pwdata[31:29]``, ``prs_enable[15:12]`` (containers 24 to 31) and
-``scan_en``. Referred to the block's own register arrivals, the model gives
-the block's slack within 0.1 ps at SS. Its clock-tree-path arcs put the
-middle of the ``clk`` insertion 5.3 ps below the registers' mean arrival at
-SS (2.3 at TT, 0.4 at FF), so a chip that counts port delays from that
-middle, as the budgets above do from the mean, reads input setup about 12 ps
-better and output setup about 12 ps worse than the block, and input hold 10
-to 28 ps better, depending on the corner. The chip should keep that much in
-hand at the ports or time them flat.
+``scan_en``. A chip that counts port delays from the middle of the model's
+``clk`` insertion, as the budgets above do from the mean arrival, reads input
+setup about 22 ps better and output setup about 22 ps worse than the block at
+SS (16 ps at TT, 9 ps at FF), and input hold 13 to 21 ps better. The chip
+should keep that much in hand at the ports or time them flat. For release
+1.0 the same figures were about 12 ps, and there the model matched the block
+within 0.1 ps when referred to the block's own register arrivals. That
+reference was not timed for release 1.1.
 
 The models leave out the ``set_max_delay`` bounds between ``clk`` and
 ``pclk``. Every path under them starts and ends inside the block (1,839
-endpoints from ``pclk`` to ``clk`` and 34 the other way, none at a port), so
+endpoints from ``pclk`` to ``clk`` and 34 the other way in release 1.0, none
+at a port), so
 the chip applies nothing for them at the boundary. The bounds on ``rst_n``
 and ``presetn`` to their synchronizers become ordinary setup arcs in the
 models, with no hold arc, so the chip bounds those two wires itself. The

@@ -123,9 +123,9 @@ write-backs complete in the order in which they were accepted. The bank
 queues hold the words of one write-back at a time and load the next only once
 they have drained, so a write-back of one word cannot overtake an earlier one
 of many, and at most one write-back completes in a cycle. The deparse
-fetch reads into a second vector register whenever the key unit leaves the
-read port free, and the two words of one packet need not be read in adjacent
-cycles.
+fetch reads into the second record buffer whenever the key unit leaves the
+read port free and that buffer's vector part is free, and the two words of one
+packet need not be read in adjacent cycles.
 
 Each head bank takes one write (parser beat 2) and one read (deparse fetch)
 per packet on its single port, and the write goes first. A slot is handed to
@@ -568,8 +568,8 @@ place of the workload and the macro figures above, fed at the M9 pins. It
 gives 11.2 mV (1.78%) on VDD and 9.8 mV (1.56%) on VSS for 88.3 mW in all
 (run r11_sizing).
 That activity is higher than the workload's, so the estimate lies above the
-sign-off figure, which takes the workload's activity and is given with the
-final run in the README.
+sign-off figure, which takes the workload's activity: 1.02% (6.4 mV) for
+99.4 mW on run signoff_release_1_1.
 
 First floorplan
 ---------------
@@ -734,20 +734,21 @@ its key request, and checks that only the one at t + 6 counts.
 ================= ================================ ===========================
 Run               Result                           Where
 ================= ================================ ===========================
-sign-off bench at 15 of 15 runs passed,            build/signoff_n24, commit
-N = 24            ``packet_interval_cycles`` 4,    a5d19d5
-                  ``key_latency_cycles`` 5
-bench at N = 28   all 11 runs passed at each size, scripts/bench_sizes.sh,
-and 32            4.000 and 5                      build/bench_sizes, commit
-                                                   a5d19d5
-placement at      worst setup +44.2 ps at SS in    make place, build/genoa_phv,
-N = 24            ``func`` with ideal clocks, no   commit 328cf7e
+sign-off bench at 12 of 12 runs passed,            ``make ci-function``,
+N = 24            ``packet_interval_cycles`` 4,    commit b60494e; final run
+                  ``key_latency_cycles`` 5         signoff_release_1_1
+bench at N = 28   all 12 runs passed at each size, ``make bench-sizes``,
+and 32            4.000 and 5                      commit b60494e
+largest records   4.000 with prompt key requests   ``make bench-stress``,
+only                                               commit 3a9224c
+placement at      worst setup +83.5 ps at SS in    run r11_sizing, commit
+N = 24            ``func`` with ideal clocks, no   b60494e
                   failing endpoint, no overflow in
                   the trial route
-whole sign-off    SIGNOFF PASS in both modes at    make signoff from a clean
-                  SS, TT and FF: setup +114.5 ps,  checkout, commit edd2a2a
-                  hold +6.0 ps, drop 0.83%, 76,101 (run signoff_clean)
-                  placed cells
+whole sign-off    SIGNOFF PASS in both modes at    ``make signoff`` from a
+                  SS, TT and FF: setup +126.7 ps,  clean checkout, commit
+                  hold +9.7 ps, drop 1.02%, 69,443 ef4cded (run
+                  placed cells                     signoff_release_1_1)
 ================= ================================ ===========================
 
 Short scripts of the project cover what the sign-off command does not measure:
