@@ -648,11 +648,25 @@ configuration, APB slave south, west of the head banks  1,844  (90, 31)
 
 The placed centroid is the mean position of the unit's registers at global
 route (``make unit-wires``). Binding the write-back to its planned region
-above the bank row was tried on this outline and not kept (run
-grt_writeback_region): it shortened the write-back's own wire by 10% and
-gained 23 ps on its worst endpoint, but placement's worst slack fell from
-83.5 to 36.9 ps, the clock gates lost 9 ps at global route and the first
-route's overflow rose from 161 to 420. The trial global route after placement
+above the bank row was tried on this outline and judged at global route
+against the free placement (run grt_writeback_region):
+
+============================== ================ ================
+At global route                free (kept)      north region
+============================== ================ ================
+write-back register centroid   (50, 67)         (50, 125)
+write-back signal wire         181.0 mm         163.4 mm
+write-back worst setup         80.0 ps          103.0 ps
+worst setup, data              30.6 ps          29.8 ps
+worst setup, clock gates       42.8 ps          33.8 ps
+placement worst setup          83.5 ps          36.9 ps
+first route's overflow         161              420
+============================== ================ ================
+
+The region shortens the write-back's own wire by 10% and gains 23 ps on its
+worst endpoint, but it pushes the slot manager and the configuration away
+from their neighbours, and the rest of the block loses more. The free
+placement is kept. The trial global route after placement
 has no overflow. The first global route of the routing stage has 161
 overflowed edges (6 on horizontal layers and 1 on vertical at worst), and
 its tightest area, 102% of what detailed routing can fill, lies below the
