@@ -145,3 +145,7 @@ estimate was tried, as this release asked. The row stays in
 
 Not run: a second layout of release 1.1 with another global-route seed, so
 the margins' allowance rests on release 1.0's runs.
+
+``bash .ci/run`` in a fresh clone of ee79f46 with an empty HOME gave 9
+passed, 0 failed in 828 s. The commits after ef4cded change documents and
+records only.
