@@ -9,14 +9,16 @@ VIEW_SDC ?= $(VIEW_RUN)/views_run/func.sdc
 VIEW_OUT ?= $(or $(CHECK_OUT),build/checks/$(notdir $(VIEW_RUN)))/views
 VIEW_THREADS ?= 4
 
-.PHONY: check-views-lef check-views-timing check-views-lef-bad check-views-timing-bad units-picture
+.PHONY: check-views-lef check-views-timing check-views-lef-bad check-views-timing-bad check-views-ports-bad \
+  units-picture
 
 # abstract: size, pins on their edges and layers, supplies and obstructions
 check-views-lef:
 	python3 scripts/check_views.py lef --lef $(VIEW_DIR)/$(TOP).lef --design $(VIEW_DEF) --kit $(VIEW_KIT) \
 	  --top $(TOP) --out $(VIEW_OUT)/lef
 
-# each corner's model: arcs of every port, then the model in a wrapper against the block on its parasitics
+# each corner's model: arcs of every port, then the model in a wrapper against the block on its parasitics, and
+# no port better in the model
 check-views-timing:
 	python3 scripts/check_views.py timing --model $(VIEW_DIR)/$(TOP)_%.lib --netlist $(VIEW_NETLIST) \
 	  --spef $(VIEW_SPEF) --sdc $(VIEW_SDC) --kit $(VIEW_KIT) --top $(TOP) --corners $(VIEW_CORNERS) \
@@ -34,6 +36,14 @@ check-views-timing-bad:
 	@$(call expect_fail,python3 scripts/check_views.py arcs --model tests/cases/model_missing_arcs/model.lib \
 	  --ports tests/cases/model_missing_arcs/ports.tsv --kit $(VIEW_KIT) --top $(TOP) \
 	  --out $(VIEW_OUT)/model_missing_arcs,$(VIEW_OUT)/model_missing_arcs.log,arcs:SS:inputs)
+
+# the read-back of release 1.1 at SS, whose model reads the inputs 21 ps better than the block
+PORTS_CASE := tests/cases/model_optimistic_port
+check-views-ports-bad:
+	@mkdir -p $(VIEW_OUT)
+	@$(call expect_fail,python3 scripts/check_views.py ports --block $(PORTS_CASE)/block_ports.tsv \
+	  --model $(PORTS_CASE)/model_ports.tsv --clocks $(PORTS_CASE)/model_clocks.tsv --corner SS,\
+	  $(VIEW_OUT)/model_optimistic_port.log,ports:SS:input_setup)
 
 # placement of the units for the README; the highlights need the gui, which runs offscreen
 UNITS_PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -threads $(VIEW_THREADS) -exit

@@ -453,29 +453,73 @@ def figure(value):
     return "-" if not math.isfinite(value) else f"{value:+.1f}"
 
 
+def moved(row, column, direction, insertion):
+    """A model port's slack with its delay counted from the midpoint of the model's insertion of its clock."""
+    if row is None:
+        return math.inf
+    clocks = [c for c in row["clocks"].split(",") if c in insertion]
+    if not clocks:
+        return math.inf
+    sign = -1 if direction == "input" else 1
+    flip = 1 if column == "setup_ps" else -1
+    return slack(row[column]) + sign * flip * insertion[clocks[0]]
+
+
 def compare(label, block_ports, model_ports, model_clocks):
     """Rows of the worst setup and hold slack per port group, block against model."""
     insertion = {c["clock"]: float(c["mean_ps"]) for c in model_clocks}
     model = {p["port"]: p for p in model_ports}
     rows = []
     for group in PORT_GROUPS:
-        for direction, sign in (("input", -1), ("output", 1)):
+        for direction in ("input", "output"):
             names = [p["port"] for p in block_ports if p["direction"] == direction and group_of(p["port"]) == group]
             if not names:
                 continue
             sides = {}
-            for side, column, flip in (("setup", "setup_ps", 1), ("hold", "hold_ps", -1)):
+            for side, column in (("setup", "setup_ps"), ("hold", "hold_ps")):
                 block_worst = worst(slack(p[column]) for p in block_ports if p["port"] in names)
-                raw = []
-                shifted = []
-                for name in names:
-                    value = slack(model[name][column]) if name in model else math.inf
-                    clocks = [c for c in model.get(name, {}).get("clocks", "").split(",") if c in insertion]
-                    raw.append(value)
-                    shifted.append(value + sign * flip * insertion[clocks[0]] if clocks else math.inf)
+                raw = [slack(model[name][column]) if name in model else math.inf for name in names]
+                shifted = [moved(model.get(name), column, direction, insertion) for name in names]
                 sides[side] = (block_worst, worst(raw), worst(shifted))
             rows.append((label, group, direction[:2] if direction == "input" else "out", sides))
     return rows
+
+
+# the model may read a port worse than the block, and better only by the rounding of the read-back
+OPTIMISM_LIMIT_PS = 0.5
+
+
+def check_ports(results, label, block_ports, model_ports, model_clocks):
+    """Each port's slack in the model, counted from the midpoint of its insertion, against the block's."""
+    insertion = {c["clock"]: float(c["mean_ps"]) for c in model_clocks}
+    model = {p["port"]: p for p in model_ports}
+    unclocked = set()
+    for direction in ("input", "output"):
+        for side, column in (("setup", "setup_ps"), ("hold", "hold_ps")):
+            offsets = []
+            for port in block_ports:
+                name = port["port"]
+                if port["direction"] != direction or name in CLOCKS or not math.isfinite(slack(port[column])):
+                    continue
+                if not [c for c in port["clocks"].split(",") if c]:
+                    unclocked.add(name)
+                    continue
+                offsets.append((moved(model.get(name), column, direction, insertion) - slack(port[column]), name))
+            better = sorted((o for o in offsets if o[0] > OPTIMISM_LIMIT_PS), key=lambda o: (-o[0], o[1]))
+            what = f"{direction}s"
+            if not offsets:
+                results.check(False, f"ports:{label}:{direction}_{side}", f"no {direction} compared for {side}")
+            elif better:
+                results.check(False, f"ports:{label}:{direction}_{side}",
+                              f"{len(better)} of {len(offsets)} {what} read better in the model by more than "
+                              f"{OPTIMISM_LIMIT_PS} ps, first " + "; ".join(f"{n} {figure(o)} ps" for o, n in better[:3]))
+            else:
+                low, high = min(offsets), max(offsets)
+                results.check(True, f"ports:{label}:{direction}_{side}",
+                              f"{len(offsets)} {what}, model less block {figure(low[0])} ({low[1]}) to "
+                              f"{figure(high[0])} ps ({high[1]}), limit +{OPTIMISM_LIMIT_PS} ps")
+    if unclocked:
+        print(f"note: {label}: not compared, without a port delay: " + " ".join(sorted(unclocked)))
 
 
 def timing(args, results):
@@ -508,6 +552,7 @@ def timing(args, results):
             continue
         block, model = data["block"], data["model"]
         check_arcs(results, corner, block["ports"], model["model_ports"], model["arcs"])
+        check_ports(results, corner, block["ports"], model["ports"], model["clocks"])
         table.extend(compare(corner, block["ports"], model["ports"], model["clocks"]))
         for clock in CLOCKS:
             own = next((c for c in block["clocks"] if c["clock"] == clock), None)
@@ -579,6 +624,17 @@ def arcs(args, results):
         check_arcs(results, args.corner, tables["ports"], tables["model_ports"], tables["arcs"])
 
 
+def ports(args, results):
+    try:
+        block = read_table(args.block, PORT_COLUMNS)
+        model = read_table(args.model, PORT_COLUMNS)
+        clocks = read_table(args.clocks, CLOCK_COLUMNS)
+    except (OSError, ValueError) as error:
+        results.check(False, f"read:{args.corner}:ports", str(error))
+        return
+    check_ports(results, args.corner, block, model, clocks)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -605,11 +661,16 @@ def main():
     arcs_parser.add_argument("--corner", default="SS")
     arcs_parser.add_argument("--top", default="genoa_phv")
     arcs_parser.add_argument("--out", required=True)
+    ports_parser = commands.add_parser("ports", help="each port's slack in the model against the block's")
+    ports_parser.add_argument("--block", required=True, help="the block's ports.tsv")
+    ports_parser.add_argument("--model", required=True, help="the wrapper's ports.tsv")
+    ports_parser.add_argument("--clocks", required=True, help="the wrapper's clocks.tsv")
+    ports_parser.add_argument("--corner", default="SS")
     args = parser.parse_args()
 
     results = Results()
     try:
-        {"lef": lef, "timing": timing, "arcs": arcs}[args.command](args, results)
+        {"lef": lef, "timing": timing, "arcs": arcs, "ports": ports}[args.command](args, results)
     except (OSError, ValueError, KeyError, subprocess.SubprocessError) as error:
         results.check(False, f"{args.command}:run", f"{type(error).__name__}: {error}")
     print(f"{results.passed} passed, {results.failed} failed")
