@@ -196,13 +196,18 @@ $(BUILD)/views_run/func.sdc: $(SDC_FUNC)
 	grep -v '^ *set_driving_cell' $< > $@
 	! grep -q set_driving_cell $@ && ! cmp -s $< $@
 
-# one session a corner, since with several loaded every model takes the slow clock-to-output
+# One session a corner, since with several loaded every model takes the slow clock-to-output. The router's model
+# counts from the midpoint of its clock insertion, while the port delays count from one register's derated clock
+# arrival, so the input checks are referred to that arrival before the model is handed off.
 $(VIEWS)/$(TOP)_%.lib: $(BUILD)/final/final.odb $(BUILD)/final/$(TOP).spef $(BUILD)/views_run/func.sdc \
-  flow/common.tcl $(PNR_PROCS) flow/views.tcl $(KIT_INPUTS)
+  flow/common.tcl $(PNR_PROCS) flow/views.tcl scripts/refer_model.py $(KIT_INPUTS)
 	@mkdir -p $(@D) $(BUILD)/views_run/$*
 	$(call timed,CORNER=$* THREADS=4 VIEWS_SDC=$(BUILD)/views_run/func.sdc $(PNR_RUN) flow/views.tcl \
 	  > $(BUILD)/views_run/$*/views.log 2>&1 || { tail -30 $(BUILD)/views_run/$*/views.log; exit 1; },views_run/$*)
 	@grep -E '^views:' $(BUILD)/views_run/$*/views.log
+	python3 scripts/refer_model.py --model $(BUILD)/views_run/$*/model.lib \
+	  --references $(BUILD)/views_run/$*/references.tsv --ports $(BUILD)/views_run/$*/ports.tsv --out $@ \
+	  | tee $(BUILD)/views_run/$*/refer.log
 
 # the abstract is written in the slow corner's session
 $(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP)_SS.lib ;
