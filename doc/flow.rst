@@ -33,7 +33,8 @@ ECO            ``make eco``         ``flow/eco.tcl``             ``eco/eco.odb``
 final          ``make final``       ``flow/final.tcl``           ``final/final.odb``,
                                                                  ``final/final.def``
 GDS            ``make gds``         ``flow/gds.py``              ``final/final.gds``
-views          ``make views``       ``flow/views.tcl``           ``views/``
+views          ``make views``       ``flow/views.tcl``,          ``views/``
+                                    ``scripts/refer_model.py``
 ============== ==================== ============================ ==============================
 
 The floorplan stage places the macros, pins, taps and power grid and swaps the
@@ -543,6 +544,8 @@ abstract            ``check-views-lef``    the die, pin edges and layers,    ``a
                                            M9 supplies, full obstructions
 timing models       ``check-views-timing`` every port's arcs, and the        ``model_missing_arcs/``
                                            model against the block
+model's ports       ``check-views-timing`` no port 0.5 ps better in the      ``model_optimistic_port/``
+                                           model than in the block
 =================== ====================== ================================= ===================================
 
 The two view checks need ``make views`` first and are not part of ``make

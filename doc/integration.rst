@@ -119,9 +119,11 @@ Port timing
 -----------
 
 Port delays count from the mean arrival of the port's clock at the block's
-registers, which the timing model states. Each input is driven by a
-``BUFx4_ASAP7_75t_R`` and each output drives 10 fF. Minimum delays are 0 at
-every port.
+registers, which the timing model states. In the block's own timing they
+count from the clock pin of the register nearest that mean, at its late
+arrival for maximum delays and its early arrival for minimum delays. Each
+input is driven by a ``BUFx4_ASAP7_75t_R`` and each output drives 10 fF.
+Minimum delays are 0 at every port.
 
 ============= ============================================ ========= ==========
 Interface     Ports                                        Input     Output
@@ -242,18 +244,30 @@ signal pin on the edge and layer given above and the supply pins on M9.
 under the build folder (``build/genoa_phv/views/`` by default).
 
 Each model was read back in OpenSTA and compared with the block itself on
-its extracted parasitics, both under the views' constraints
-(``make check-views-timing``, record ``runs/views_release_1_1.rst``). Every
-port has its arcs, except eight that no path of the block times:
-``apb_pwdata[31:29]``, ``prs_enable[15:12]`` (containers 24 to 31) and
-``scan_en``. A chip that counts port delays from the middle of the model's
-``clk`` insertion, as the budgets above do from the mean arrival, reads input
-setup about 22 ps better and output setup about 22 ps worse than the block at
-SS (16 ps at TT, 9 ps at FF), and input hold 13 to 21 ps better. The chip
-should keep that much in hand at the ports or time them flat. For release
-1.0 the same figures were about 12 ps, and there the model matched the block
-within 0.1 ps when referred to the block's own register arrivals. That
-reference was not timed for release 1.1.
+its extracted parasitics, both under the views' constraints (``make
+check-views-timing``, run record "Timing models referred to the register of
+the port delays"). Every port has its arcs, except eight that no path of the
+block times: ``apb_pwdata[31:29]``, ``prs_enable[15:12]`` (containers 24 to
+31) and ``scan_en``. The read-back counts each port delay from the middle of
+the model's ``clk`` or ``pclk`` insertion, as the budgets above do from the
+mean arrival, and times the model with the cell derates of the ``func``
+constraints, because the clock-to-output arcs are written without them. It
+fails where any port reads more than 0.5 ps better in the model than in the
+block.
+
+The setup and hold tables of every input include the spread of the reference
+register's arrival and 0.5 ps more. With the clock ports unslewed, the late
+arrival of the ``clk`` register lies 21.5 ps after the middle of the insertion
+and the early one 20.7 ps before it at SS (16.2 and 13.0 ps at TT, 9.2 and
+13.6 ps at FF). Counted that way, the chip reads every input 0.3 to 4 ps worse
+than the block for setup and 0.3 to 16 ps worse for hold, the larger figures
+at the APB inputs. The clock-to-output arcs are kept as written, because the
+block counts an output's capture from the same derated arrivals, which is the
+lenient way round. The outputs therefore read 2 to 22 ps worse than the block,
+by about the spread above for the ``clk`` ports. The chip needs no margin of
+its own for the models at the ports. A chip that times the launching
+registers' clock paths with its own derates, instead of counting from the
+middle of the insertion, counts the inputs' spread a second time.
 
 The models leave out the ``set_max_delay`` bounds between ``clk`` and
 ``pclk``. Every path under them starts and ends inside the block (1,839
