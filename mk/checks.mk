@@ -61,7 +61,7 @@ $(CHECK_OUT)/final/done: $(FINAL_DEF) $(TIMING_SCRIPTS)
 
 STAGE_TIMING := $(foreach stage,synthesis placement clock_tree global_route,$(stage)=$(CHECK_OUT)/$(stage))
 
-.PHONY: check-insertion check-outline check-slvt check-key-latency check-rc rc-path-changes unit-wires check-margins fit-rc measure-margins derive-margins \
+.PHONY: check-insertion check-outline check-slvt check-key-latency check-rc rc-path-changes rc-diagnose unit-wires check-margins fit-rc measure-margins derive-margins \
   check-insertion-bad check-outline-bad check-slvt-bad check-key-latency-bad check-rc-bad check-margins-bad
 
 # core clock insertion delay at SS, on the extracted final layout
@@ -104,6 +104,46 @@ rc-path-changes: $(CHECK_OUT)/global_route/done $(CHECK_OUT)/global_route_sta/do
 	  python3 scripts/path_changes.py --endpoints $(CHECK_OUT)/rc_far/endpoints.txt \
 	    --estimate-paths $(CHECK_OUT)/rc_far/global_route/path_cells.tsv --extracted-paths $(CHECK_OUT)/rc_far/final/path_cells.tsv \
 	    --estimate-def $(GRT_DEF) --extracted-def $(FINAL_DEF) --out $(CHECK_OUT)/rc_far/changes.tsv
+
+# each endpoint over the limit split into clock, data and the nets of its path, the path that reads worse timed on
+# the other side too; the estimate's and the extraction's sessions run side by side
+DIAGNOSIS := $(CHECK_OUT)/rc_diagnosis
+GRT_PARASITICS = $(CHECK_OUT)/global_route/nets.spef $(CHECK_OUT)/global_route/short_nets.spef \
+  $(CHECK_OUT)/global_route/clock_nets.spef
+rc_paths = mkdir -p $(2) && KIT=$(CHECK_KIT) LAYER_RC=$(CHECK_LAYER_RC) SDC=$(CHECK_SDC) DESIGN=$(1) TOP=$(TOP) \
+  PARASITICS='$(3)' CLOCKS=propagated OUT=$(2) THREADS=$(CHECK_THREADS) ENDPOINTS=$(DIAGNOSIS)/endpoints.txt \
+  FOLLOW=$(4) ROUTED=$(5) $(EXTRACT_RUN) scripts/rc_paths.tcl > $(2)/paths.log 2>&1 || { tail -20 $(2)/paths.log; exit 1; }
+diagnose = python3 scripts/rc_diagnose.py $(1) --estimate-timing $(CHECK_OUT)/global_route_sta/endpoints.tsv \
+  --extracted-timing $(CHECK_OUT)/final/endpoints.tsv --estimate-paths $(DIAGNOSIS)/global_route/paths.json \
+  --extracted-paths $(DIAGNOSIS)/final/paths.json --out $(DIAGNOSIS)
+
+$(DIAGNOSIS)/endpoints.txt: $(CHECK_OUT)/global_route/done $(CHECK_OUT)/global_route_sta/done $(CHECK_OUT)/final/done
+	mkdir -p $(@D)
+	python3 scripts/fit_rc.py check --estimate $(CHECK_OUT)/global_route --estimate-timing $(CHECK_OUT)/global_route_sta \
+	  --extracted $(CHECK_OUT)/final --far-out $@.part > $(@D)/check.log || true
+	test -s $@.part || { echo "rc_diagnose: no endpoint over the limit"; exit 1; }
+	mv $@.part $@
+
+$(DIAGNOSIS)/global_route/paths.json: $(DIAGNOSIS)/endpoints.txt scripts/rc_paths.tcl
+	$(call rc_paths,$(GRT_DEF),$(@D),$(GRT_PARASITICS),,0)
+
+$(DIAGNOSIS)/final/paths.json: $(DIAGNOSIS)/endpoints.txt scripts/rc_paths.tcl
+	$(call rc_paths,$(FINAL_DEF),$(@D),$(CHECK_OUT)/final/nets.spef,,0)
+
+$(DIAGNOSIS)/follow_in_extracted.txt: $(DIAGNOSIS)/global_route/paths.json $(DIAGNOSIS)/final/paths.json
+	$(call diagnose,follow)
+
+$(DIAGNOSIS)/global_route/followed.json: $(DIAGNOSIS)/follow_in_extracted.txt
+	$(call rc_paths,$(GRT_DEF),$(@D),$(GRT_PARASITICS),$(DIAGNOSIS)/follow_in_estimate.txt,0)
+
+$(DIAGNOSIS)/final/followed.json: $(DIAGNOSIS)/follow_in_extracted.txt
+	$(call rc_paths,$(FINAL_DEF),$(@D),$(CHECK_OUT)/final/nets.spef,$(DIAGNOSIS)/follow_in_extracted.txt,1)
+
+rc-diagnose: $(DIAGNOSIS)/global_route/followed.json $(DIAGNOSIS)/final/followed.json
+	$(call diagnose,report) --estimate-followed $(DIAGNOSIS)/global_route/followed.json \
+	  --extracted-followed $(DIAGNOSIS)/final/followed.json --estimate-spef $(GRT_PARASITICS) \
+	  --extracted-spef $(CHECK_OUT)/final/nets.spef --estimate-wires $(CHECK_OUT)/global_route/wire_length.csv \
+	  --extracted-wires $(DIAGNOSIS)/final/wire_length.csv | tee $(DIAGNOSIS)/report.txt
 
 # global-route wire length and centroid of one unit, a report for comparing placements
 UNIT ?= u_writeback
