@@ -151,6 +151,60 @@ def read_layer_rc(path):
     return values, other, clock
 
 
+def read_density_rc(path):
+    """The density scaling of signal capacitance, a b low high, or None where the file gives none."""
+    found = None
+    for line in Path(path).read_text().splitlines():
+        if "density_rc" in line and not line.lstrip().startswith("#"):
+            match = re.match(r"\s*set\s+density_rc\s+\{\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*\}\s*$", line)
+            if not match:
+                raise ValueError(f"{path}: unparsed line {line.strip()!r}")
+            found = tuple(float(value) for value in match.groups())
+    return found
+
+
+def read_densities(folder):
+    densities = {}
+    with open(folder / "density.tsv") as handle:
+        if handle.readline().rstrip("\n") != "net\tgcells\tdensity":
+            raise ValueError(f"{folder}/density.tsv: not a density table")
+        for number, line in enumerate(handle, start=2):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                densities[plain(fields[0])] = float(fields[2])
+            except (IndexError, ValueError):
+                raise ValueError(f"{folder}/density.tsv:{number}: unparsed line {line.strip()!r}") from None
+    if not densities:
+        raise ValueError(f"{folder}/density.tsv: no nets")
+    return densities
+
+
+def fit_density(folder, actual, clocks):
+    """Extracted over estimated capacitance of the signal nets that keep their global-route estimate, as a line in
+    the density of their routes, weighted by capacitance so that the total is kept."""
+    densities = read_densities(folder)
+    estimated = read_spef(folder / "plain_nets.spef")
+    short = read_spef(folder / "short_nets.spef")
+    nets = [n for n in densities if n in estimated and n in actual and n not in clocks and n not in short
+            and estimated[n][0] > 0]
+    if len(nets) < 1000:
+        raise ValueError(f"only {len(nets)} nets have a density, an estimate and an extraction")
+    density = numpy.array([densities[n] for n in nets])
+    low, high = (float(value) for value in numpy.quantile(density, [0.05, 0.95]))
+    held = numpy.clip(density, low, high)
+    weight = numpy.sqrt(numpy.array([estimated[n][0] for n in nets]))
+    ratio = numpy.array([actual[n][0] / estimated[n][0] for n in nets])
+    matrix = numpy.vstack([numpy.ones_like(held), held]).T * weight[:, None]
+    (a, b), *_ = numpy.linalg.lstsq(matrix, ratio * weight, rcond=None)
+    before = sum(estimated[n][0] for n in nets)
+    after = sum(estimated[n][0] * (a + b * h) for n, h in zip(nets, held))
+    extracted = sum(actual[n][0] for n in nets)
+    print(f"fit_rc: density: {len(nets)} signal nets, density {low:.3f} to {high:.3f} (5% and 95%), capacitance "
+          f"{extracted / 1e3:.2f} pF extracted, {before / 1e3:.2f} pF estimated, {after / 1e3:.2f} pF scaled by "
+          f"{a:.4f} + {b:.4f} * density")
+    return a, b, low, high
+
+
 def read_wire_rc(path):
     for line in Path(path).read_text().splitlines():
         match = re.match(r"\s*set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$", line)
@@ -167,10 +221,11 @@ def read_clock_nets(folder):
     return names
 
 
-def read_estimate(folder, short=False):
-    """Parasitics of each net at global route: signal nets from nets.spef, nets within 5 um from short_nets.spef
-    when asked, and clock nets from clock_nets.spef, which the estimate writes with the clock values."""
-    nets = read_spef(folder / "nets.spef")
+def read_estimate(folder, short=False, plain=False):
+    """Parasitics of each net at global route: signal nets from nets.spef, or before the density scaling from
+    plain_nets.spef, nets within 5 um from short_nets.spef when asked, and clock nets from clock_nets.spef, which
+    the estimate writes with the clock values."""
+    nets = read_spef(folder / ("plain_nets.spef" if plain else "nets.spef"))
     if short:
         nets.update(read_spef(folder / "short_nets.spef"))
     clocks = read_clock_nets(folder)
@@ -264,7 +319,7 @@ def fit(args, results):
     extracted = timing_folder(args.extracted)
     require_one_run(estimate, extracted)
     lengths = read_wire_lengths(estimate / "wire_length.csv")
-    estimated, clocks = read_estimate(estimate)
+    estimated, clocks = read_estimate(estimate, plain=(estimate / "plain_nets.spef").is_file())
     actual = read_spef(extracted / "nets.spef")
     start, vias, start_clock = read_layer_rc(args.start)
 
@@ -319,6 +374,10 @@ def fit(args, results):
     for layer in share:
         lines.append(f"set clock_rc({layer}) {{{clock_values[layer]['resistance']:.6g} "
                      f"{clock_values[layer]['capacitance']:.6g}}}")
+    if args.density:
+        a, b, low, high = fit_density(estimate, actual, clocks)
+        lines += ["", "# signal nets at global route, capacitance times a + b * route density, the density held between "
+                  "low and high", f"set density_rc {{{a:.6g} {b:.6g} {low:.4g} {high:.4g}}}"]
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text("\n".join(lines) + "\n")
     results.check(True, "fit:written", f"{args.out}")
@@ -374,6 +433,8 @@ def correlate(args, results):
             differ += [f"clock {layer}" for layer in fitted_clock.keys() | used_clock.keys() if any(
                 abs(used_clock.get(layer, {}).get(key, -1.0) - fitted_clock.get(layer, {}).get(key, -2.0)) > 1e-6
                 * max(abs(fitted_clock.get(layer, {}).get(key, 1.0)), 1e-12) for key in ("resistance", "capacitance"))]
+            if read_density_rc(args.layer_rc) != read_density_rc(fitted_path):
+                differ.append("density")
             results.check(not differ, "correlation:fitted",
                           f"the run estimated with {fitted_path}" if not differ else
                           f"{args.layer_rc} differs from {fitted_path} on {' '.join(differ)}")
@@ -402,6 +463,7 @@ def main():
     command.add_argument("--clock-layer", default="M5")
     command.add_argument("--clock-only", action="store_true", help="fit the clock values and keep the signal values")
     command.add_argument("--signal-run", default="as the run used them", help="where the kept signal values come from")
+    command.add_argument("--density", action="store_true", help="fit the scaling of signal capacitance by route density")
     command.add_argument("--out", required=True)
     command = commands.add_parser("check", help="global-route slack and capacitance against extraction")
     command.add_argument("--estimate", required=True, help="timing folder of the global-route stage")
