@@ -6,7 +6,7 @@ CHECK_RUN_NAME ?= $(CHECK_RUN)
 # --clock-only keeps the signal values that the run used, and --signal-run says where they were fitted
 FIT_RC_ARGS ?=
 # global-route estimate of the stage timing, for the run's row in the losses table
-MARGIN_ESTIMATE ?= clock
+MARGIN_ESTIMATE ?= density
 CHECK_KIT = $(CHECK_RUN)/kit/kit.tcl
 CHECK_LAYER_RC = $(CHECK_RUN)/kit/layer_rc.tcl
 CHECK_SDC = constraints/$(TOP)_func.sdc
