@@ -436,6 +436,77 @@ results, and V1 and V2 the bench. None changed the RTL.
        request register reloaded while APB holds its inputs stable.
 
 
+Correlation of release 1.1
+--------------------------
+
+The RC slack correlation of release 1.1 missed on 336 endpoints. Its diagnosis
+(``runs/rc_diagnosis.rst``) found the cases below, each of which changed the
+flow or was tried on it. None changed the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - C1
+     - One eight-stage path prefix into the slot manager's deparse queue
+       reads 27 ps slow at global route and carries 205 misses. Its nets lie
+       in sparse wiring (route density 0.24 to 0.42 against a block mean of
+       0.57) and extract 19 to 44% less capacitance than the layer values
+       give. Over every net of 10 um or more, extracted capacitance runs from
+       0.91 of the estimate in the sparsest tenth to 1.01 in the densest.
+     - high
+     - The estimate scales each signal net's capacitance by a line in the
+       density of its global route, fitted on signoff_release_1_1
+       (``density_rc`` in ``scripts/layer_rc_fitted.tcl``).
+     - Attempt 3 of ``runs/rc_attempts.rst``: 132 over on the same global
+       route, 119 and 96 on the trials of seeds 2 and 4, and the final run.
+   * - C2
+     - The clock values were fitted on release 1.0's tree. On release 1.1
+       the launch clock of the same prefix read 8.3 ps late, and the clock
+       estimate is worth about 150 misses.
+     - medium
+     - The clock values are fitted again on signoff_release_1_1. The signal
+       values are kept, because a signal fit added 2% of capacitance to the
+       long nets and raised the misses to 501.
+     - Attempt 1 of ``runs/rc_attempts.rst``: 271 over with the clock values
+       alone.
+   * - C3
+     - 53 misses read better at global route, because the ECO put a hold
+       buffer of 30 to 36 ps on their paths. Global route repairs hold to
+       5 ps and the ECO to 10 ps, and hold at FF falls 8.5 ps between them.
+     - medium
+     - None. Repairing hold to 20 ps at global route removed these misses
+       but cost 4,184 hold buffers and 5% of the cells, for endpoints with
+       about 200 ps of setup slack. The misses stay listed in
+       ``signoff/pending``.
+     - Attempt 2 of ``runs/rc_attempts.rst`` (trial_grt_hold).
+   * - C4
+     - The stage margins of release 1.0 were measured with another estimate
+       at global route, so they no longer describe the flow's losses.
+     - medium
+     - The losses table holds only runs timed with the committed estimate
+       (signoff_release_1_1 and the trials of seeds 2 and 4), with an
+       allowance of 25 ps. Those runs share synthesis, placement and the
+       tree, so the allowance covers the movement between global routes
+       only. The final run draws seed 3.
+     - ``make check-margins`` on the final run.
+   * - C5
+     - The timing models of release 1.1 read input setup and hold 9 to
+       22 ps better than the block, because the port delays count from one
+       register's clock pin, late arrival for setup and early for hold,
+       while the models count from the middle of the insertion.
+     - medium
+     - The models' input checks are referred to that register's early and
+       late arrival, and the read-back fails where a port reads better in
+       the model than in the block.
+     - ``runs/views_model_reference.rst``, and ``make check-views-timing``
+       on the final run.
+
 Two-buffer deparse path
 -----------------------
 
