@@ -35,7 +35,14 @@ Run                      Stage reached  WNS (ps)   TNS (ps) Hold (ps) Overflow  
 `grt_writeback_region`_  global route   +30.6      0        +8.5      161        \-        52.0%        15,676
 `trial_two_buffer`_      GDS, checks    +120.8     0        +10.1     161        0         52.2%        15,624
 `signoff_release_1_1`_   sign-off PASS  +126.7     0        +9.7      161        0 (0)     52.2%        15,624
+`trial_grt_hold`_        GDS, checks    +120.6     0        +18.2     161        0         53.3%        15,914
+`trial_seed_2`_          GDS, checks    +121.1     0        +10.3     137        0         52.3%        15,625
+`trial_seed_4`_          GDS, checks    +111.2     0        +10.3     174        0         52.3%        15,628
 ======================== ============== ========== ======== ========= ========== ========= ============ =============
+
+The three trials of release 1.2 start from the clock tree of
+``signoff_release_1_1`` and are recorded in ``rc_attempts.rst``. Their
+utilization is the ECO's last legalization.
 
 The sizing row gives the synthesized cell area at 24 containers (9,478 um2)
 with the 4,798 um2 of macros, before scan flops and taps; its record gives the
@@ -61,6 +68,9 @@ sign-off deck outside the rules that stock blocks break too.
 .. _grt_writeback_region: grt_writeback_region.rst
 .. _trial_two_buffer: trial_two_buffer.rst
 .. _signoff_release_1_1: signoff_release_1_1.rst
+.. _trial_grt_hold: rc_attempts.rst
+.. _trial_seed_2: rc_attempts.rst
+.. _trial_seed_4: rc_attempts.rst
 
 .. image:: signoff_release_1_1.png
    :width: 640

@@ -92,12 +92,25 @@ Layout                   Global route   Over      Range (ps)       Mean    C
 signoff_release_1_1      seed 1         132/1,320 -62.0 to +37.9   -8.4    +0.00%
 (its own, fitted on it)
 trial_seed_2             seed 2         119/1,244 -59.8 to +44.4   -6.5    +0.11%
+trial_seed_4             seed 4         96/1,161  -43.6 to +43.9   -3.1    -0.22%
 ======================== ============== ========= ================ ======= =========
 
-Of the 119 misses on trial_seed_2, 43 read better at global route (ECO hold
-buffers on the deparser's ``dp_data`` and the write-back's ``data_q``) and 76
-read worse. Its ``deparse_store`` entries no longer miss. The write-back's
-queue registers lead the rest (36 misses, -44.9 ps on average).
+==================== ============ ==============
+Layout               Read better  Read worse
+                     (ECO hold    at global
+                     buffers)     route
+==================== ============ ==============
+signoff_release_1_1  44           88
+trial_seed_2         43           76
+trial_seed_4         78           18
+==================== ============ ==============
+
+The ``deparse_store`` entries no longer miss on either trial. On
+trial_seed_2 the write-back's queue registers lead the misses that read worse
+(36, -44.9 ps on average). On trial_seed_4 the misses that read better are
+most of what is left, on the deparser's ``dp_data`` outputs (48), the
+write-back's ``data_q`` (27) and ``index_q`` (10) registers, each with an ECO
+hold buffer on its path.
 
 Not checked
 -----------

@@ -101,17 +101,17 @@ Every stage is a few ps slow at global route, in its wire and in its driver's
 load. The nets carrying the most misses, at global route against the routed
 and extracted net:
 
-========== ======= ============ ============= ============= ========== =========== ============
-Net        Misses  Length (um)  Layers at     Layers        C (fF)     of it       R (ohm)
-                   route/routed global route  routed        est/ext    coupling    est/ext
-========== ======= ============ ============= ============= ========== =========== ============
-net7749    205     46.7 / 43.1  M2-M3 48%,    M5-M6 92%     7.43/5.66  2.62        1,356/765
+========== ======= ============ ============= ============= ============ ======== ============
+Net        Misses  Length (um)  Layers at     Layers        C (fF)       Coupling R (ohm)
+                   route/routed global route  routed        est/ext      (fF)     est/ext
+========== ======= ============ ============= ============= ============ ======== ============
+net7749    205     46.7 / 43.1  M2-M3 48%,    M5-M6 92%     7.43/5.66    2.62     1,356/765
                                 M6 44%
-_032457_   18      45.6 / 40.3  M4-M7 92%     M5-M6 84%     8.21/5.70  1.75        1,411/1,111
-net3089    8       99.8 / 88.1  M5-M7 90%     M6-M7 84%     15.89/12.87 4.51       1,971/1,466
-_007887_   7       34.8 / 30.6  M4-M6 90%     M2-M4 89%     6.57/5.02  2.16        982/1,129
-net3923    6       78.1 / 70.3  M4, M7 72%    M6-M7 82%     13.12/10.99 4.77       1,962/1,451
-========== ======= ============ ============= ============= ========== =========== ============
+_032457_   18      45.6 / 40.3  M4-M7 92%     M5-M6 84%     8.21/5.70    1.75     1,411/1,111
+net3089    8       99.8 / 88.1  M5-M7 90%     M6-M7 84%     15.89/12.87  4.51     1,971/1,466
+_007887_   7       34.8 / 30.6  M4-M6 90%     M2-M4 89%     6.57/5.02    2.16     982/1,129
+net3923    6       78.1 / 70.3  M4, M7 72%    M6-M7 82%     13.12/10.99  4.77     1,962/1,451
+========== ======= ============ ============= ============= ============ ======== ============
 
 The global route draws these nets 8 to 14% longer than the router, less than
 the average net of their length (about 23%, which the fitted values absorb),
@@ -136,10 +136,11 @@ nets of these paths (``rc_attempts`` attempt 1).
 What turned 89 misses into 336
 ------------------------------
 
+Release 1.0 against release 1.1, the final runs ``signoff_release`` and
+``signoff_release_1_1`` with the same values and estimate:
+
 =========================================== ============= =============
 Miss                                        Release 1.0   Release 1.1
-                                            (signoff_     (signoff_
-                                            release)      release_1_1)
 =========================================== ============= =============
 ``deparse_store`` entries, read worse       8             205
 other endpoints, read worse                 79            78
