@@ -116,12 +116,20 @@ signoff_hold_margin  1.0       ``make signoff``                             SIGN
 signoff_release      1.0       ``make signoff``, release 1.0                SIGNOFF PASS
 trial_two_buffer     1.1       flow to GDS, own checks                      some checks only
 signoff_release_1_1  1.1       ``make signoff``, release 1.1                SIGNOFF PASS
+trial_grt_hold       1.2       flow to GDS from the tree of                 not run
+                               signoff_release_1_1, hold repaired to 20 ps
+                               at global route
+trial_seed_2         1.2       flow to GDS from the tree of                 not run
+                               signoff_release_1_1, global-route seed 2
+trial_seed_4         1.2       the same, global-route seed 4                not run
+signoff_release_1_2  1.2       ``make signoff``, release 1.2, seed 3        SIGNOFF PASS
 ==================== ========= ============================================ ==================
 
-The signal values of the RC tables were fitted on pd_run2 and the clock
-values on signoff_clean. The margins were derived from pd_run2 to
-signoff_hold_margin and held on signoff_release and on both runs of release
-1.1. Each check reads the stage databases of one run only.
+The signal values of the RC tables were fitted on pd_run2, and the clock
+values and the density scaling on signoff_release_1_1. The margins of release
+1.2 were derived from signoff_release_1_1, trial_seed_2 and trial_seed_4, and
+held on signoff_release_1_2. Each check reads the stage databases of one run
+only.
 
 RC tables
 ---------
@@ -192,21 +200,26 @@ come out about 25% longer (860 mm against 690 mm), which the signal values
 absorb. With the signal values the clock nets got 5.32 pF against 4.36 pF
 extracted, and the tree 20 to 37 ps more latency than when routed. The clock
 nets (those marked as clock in the database, 1,048 on this block) therefore
-have values of their own, ``clock_rc`` in the fitted file. They were fitted on
-``signoff_clean`` with ``FIT_RC_ARGS=--clock-only``, which keeps the signal
-values:
+have values of their own, ``clock_rc`` in the fitted file. They were first
+fitted on ``signoff_clean``, and for release 1.2 again on
+``signoff_release_1_1``, whose tree they had not seen, with
+``FIT_RC_ARGS=--clock-only``, which keeps the signal values:
 
 ======== ====== =============== =============== =============== ===============
 Layer    Length Resistance      Resistance      Capacitance     Capacitance
                 signal (ohm/um) clock (ohm/um)  signal (fF/um)  clock (fF/um)
 ======== ====== =============== =============== =============== ===============
-M2       24.0%  37.0            26.4            0.177           0.151
-M3       39.0%  34.2            33.3            0.159           0.125
-M4       16.5%  21.5            17.4            0.174           0.145
-M5       7.8%   19.6            19.0            0.168           0.138
-M6       6.6%   17.7            11.1            0.161           0.110
-M7       6.1%   15.9            12.5            0.169           0.163
+M2       25.8%  37.0            15.5            0.177           0.148
+M3       40.3%  34.2            38.9            0.159           0.128
+M4       17.2%  21.5            15.2            0.174           0.142
+M5       8.5%   19.6            19.7            0.168           0.139
+M6       5.1%   17.7            11.7            0.161           0.133
+M7       3.1%   15.9            6.4             0.169           0.146
 ======== ====== =============== =============== =============== ===============
+
+The values of ``signoff_clean`` were 26.4, 33.3, 17.4, 19.0, 11.1 and
+12.5 ohm/um and 0.151, 0.125, 0.145, 0.138, 0.110 and 0.163 fF/um from M2 to
+M7.
 
 ``estimate_global_route`` (``flow/estimate.tcl``) estimates once with the
 clock values, keeps the clock nets in ``clock_nets.spef``, estimates again
@@ -218,6 +231,34 @@ reports: with the clock nets read from a file the repair took every wire as
 extracted and lost its sizing pass (``runs/grt_clock_spef.rst``), and in the
 stage's session of six scenes the file did not reach the timing
 (``tools/README.rst``).
+
+Route density
+~~~~~~~~~~~~~
+
+A net in sparse wiring has fewer neighbours to couple to, so it extracts less
+capacitance per um than the layer values, which are means over the block. Over
+the signal nets of 10 um or more of ``signoff_release_1_1``, extracted over
+estimated capacitance runs from 0.91 in the sparsest tenth to 1.01 in the
+densest. The global route knows the wiring around each net, and the estimate
+uses it. In every gcell of every layer from M2 up it counts the nets whose
+global route occupies the gcell and divides by the layer's tracks in a gcell.
+The density of a net's route is the mean of that figure over the gcells that
+the net occupies (``route_densities`` in ``flow/estimate.tcl``, written to
+``density.tsv``). Each signal net's capacitance is then scaled by
+
+.. code-block:: text
+
+   a + b * density, the density held between its 5% and 95% points
+
+with a = 0.8977 and b = 0.1957 between 0.286 and 0.773 (``density_rc`` in the
+fitted file), so by 0.954 in the sparsest wiring and by 1.049 in the densest.
+``make fit-rc FIT_RC_ARGS="--clock-only --density"`` fits a and b on the
+signal nets that keep their global-route estimate (20,900 nets of
+``signoff_release_1_1``, short nets and clock nets left out), to the ratio of
+extracted to estimated capacitance weighted by capacitance, so that the total
+is kept. The layer values are unchanged and remain the tables of the
+hand-off. The scaling, like the clock values, applies to the estimate of the
+checks; the flow's own stages estimate with the layer values alone.
 
 Correlation
 ~~~~~~~~~~~
@@ -262,6 +303,24 @@ short nets from pins,      signoff_release      89 of 1,174        -70.1 to +25.
 OpenROAD                                                           mean -4.7
 short nets from pins,      signoff_release_1_1  336 of 1,381       -67.1 to +41.8 ps,   -0.29%
 OpenROAD                                                           mean -9.6
+signal and clock values    signoff_release_1_1  501 of 1,383       -72.2 to +36.6 ps,   +1.70%
+fitted on it (1.2,                                                 mean -12.4
+attempt 1)
+clock values fitted on it  signoff_release_1_1  271 of 1,368       -64.8 to +40.7 ps,   -0.28%
+(1.2, attempt 1)                                                   mean -9.6
+hold repaired to 20 ps at  trial_grt_hold       433 of 1,390       -67.4 to +36.2 ps,   -0.00%
+global route, values of                                            mean -12.4
+1.1 (1.2, attempt 2)
+route density and clock    signoff_release_1_1  132 of 1,320       -62.0 to +37.9 ps,   +0.00%
+values fitted on                                                   mean -8.4
+signoff_release_1_1 (1.2,
+attempt 3)
+the same                   trial_seed_2         119 of 1,244       -59.8 to +44.4 ps,   +0.11%
+                                                                   mean -6.5
+the same                   trial_seed_4         96 of 1,161        -43.6 to +43.9 ps,   -0.22%
+                                                                   mean -3.1
+the same, release 1.2      signoff_release_1_2  149 of 1,262       -63.0 to +36.8 ps,   +0.41%
+                                                                   mean -11.4
 ========================== ==================== ================== ==================== ============
 
 The fourth row times the global route of ``signoff_clean`` again with the
@@ -302,16 +361,39 @@ that, and the requirement stays open after four estimates (the starting
 values, the fitted values, the clock values with one timer and the short nets
 from their pins).
 
-Release 1.1 kept the values and the estimate, as it was asked to. Its final
-run misses on 336 endpoints (the last row), 205 of them the slot manager's
-deparse queue entries, which share their write enables and data, so that one
-estimate error is counted many times. 52 of the 336 have a cell changed on
-their path after global route. A new fit on the trial layout of release 1.1,
-``trial_two_buffer``, moved no signal layer's value by more than 8% (M4
-capacitance +6.2%, M6 resistance -7.6%) and the clock values of M2, M6 and
-M7 by up to 49%. It was not committed, because it would have given the final
-run a layout that no run had tested, and its effect on the misses was not
-timed.
+Release 1.1 kept the values and the estimate. Its final run missed on 336
+endpoints, 205 of them the slot manager's deparse queue entries, which share
+their write enables and data, so that one estimate error is counted many
+times.
+
+Release 1.2 diagnosed those misses with ``make rc-diagnose``, which follows
+the worst path to every endpoint over the limit through the same pins on both
+sides and sums each net's change (``runs/rc_diagnosis.rst``). The estimate's
+own bias over every endpoint was -2.6 ps, and the rest of the compared mean of
+-9.6 ps was selection, since the 1,000 worst at global route gather the
+endpoints that the estimate makes pessimistic (mean -15.0 ps, against -3.2
+for the 1,000 worst extracted). 283 misses read worse at global route, a few
+ps on every stage of paths that run through sparse wiring, and 205 of them lie
+behind one eight-stage prefix into the deparse queue. 53 read better, each
+with an ECO hold buffer added after global route. The clock paths cost
+2.6 ps a miss on average, with values fitted on release 1.0's tree.
+
+Three attempts followed (``runs/rc_attempts.rst``), the rows marked 1.2
+above. Fitting the signal values again added capacitance to the long nets
+and was not kept, while the clock values fitted on ``signoff_release_1_1``
+were. Repairing hold at global route to the ECO's margin removed the misses
+that read better but cost 5% more cells, and was not kept. Scaling each net's
+capacitance by the density of its route, with those clock values, is the
+estimate of release 1.2. On the layouts that it was not fitted on, it left 119,
+96 and 149 endpoints over, the last on the final run, against 336 on release
+1.1's own, and capacitance stayed within 0.5%. The requirement is still not
+met. On the final run 41 misses carry an ECO hold buffer, 53 lie behind eight
+nets of 16 loads or more that global route draws 24 to 51% longer than the
+router, 13 behind the clock trunk, whose resistance the estimate puts 38% too
+high, and 42 behind 45 other nets (``runs/signoff_release_1_2.rst``). The
+first two kinds are what an estimate of release 1.2's form cannot follow: a
+cell that does not exist at global route, and a tree that global route draws
+longer than the router on nets of many loads.
 
 Stage margins
 -------------
@@ -442,8 +524,10 @@ global route   data         104.6 ps          112.3 ps          90 ps
 global route   gates        99.4 ps           102.2 ps          50 ps
 ============== ============ ================= ================= ========
 
-Release 1.0 repaired at global route to 5 ps and reached its margins from the
-placement that it had. The first layouts of release 1.1 left 30.6 and 42.8 ps
+The final run of release 1.2 printed 83.5, 235.0, 48.9, 61.2, 102.0 and
+98.3 ps in the same order, against its margins of 220, 305, 170, 55, 80 and
+50 ps. Release 1.0 repaired at global route to 5 ps and reached its margins
+from the placement that it had. The first layouts of release 1.1 left 30.6 and 42.8 ps
 there and stopped the flow (run ``trial_two_buffer``), and the repair to the
 margin gave the figures above for 222 more buffers and 909 hold buffers.
 
@@ -516,6 +600,40 @@ global route   gates        16.5 ps          50 ps    33.5 ps
 No class lost more than the largest loss of release 1.0's runs, so no revised
 table was committed.
 
+Margins of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate of release 1.2 changes the global-route losses, so the table was
+derived again by the same method from runs timed with the committed estimate
+only. The losses table now holds three layouts of this design, which share
+synthesis, placement and the clock tree of ``signoff_release_1_1`` and draw
+global-route seeds 1 (``signoff_release_1_1`` itself), 2 (``trial_seed_2``)
+and 4 (``trial_seed_4``). Losses in ps:
+
+==================== ============ ============ ============ ========= ========
+Stage and class      Seed 1       Seed 2       Seed 4       Largest   Margin
+==================== ============ ============ ============ ========= ========
+synthesis, data      408.2        432.0        404.7        432.0     460 ps
+synthesis, gates     336.7        343.5        341.8        343.5     370 ps
+placement, data      189.3        191.7        188.7        191.7     220 ps
+placement, gates     270.7        276.3        275.0        276.3     305 ps
+clock tree, data     123.3        143.1        73.4         143.1     170 ps
+clock tree, gates    7.4          29.0         2.0          29.0      55 ps
+global route, data   51.6         52.7         43.1         52.7      80 ps
+global route, gates  20.7         16.1         13.4         20.7      50 ps
+==================== ============ ============ ============ ========= ========
+
+The largest rise that one added run made is 23.8 ps (synthesis data, from
+trial_seed_2), so the allowance is 25 ps. Since the three runs share every
+stage before global route, the allowance covers the movement that a new
+global route, detailed route and ECO bring, and not a change of netlist,
+placement or tree. A release that changes those must measure again before
+its final run. Global route still repairs setup to 95 ps, above its new data
+margin of 80 ps. The final run, ``signoff_release_1_2``, draws seed 3, so its
+layout from global route on is in none of the three. Held to this table every
+class passed, with 25.8 ps or more to spare (the synthesis margin of the clock
+gates, 344.2 ps against 370).
+
 Own checks
 ----------
 
@@ -552,7 +670,9 @@ The two view checks need ``make views`` first and are not part of ``make
 own-checks``; their bad cases run in CI. ``make rc-path-changes``, within
 ``make own-checks``, is a report and not a check: for each endpoint that the
 RC check misses it counts the cells added, removed or resized on the worst
-path after global route. ``make unit-wires`` is a report too: it gives the
+path after global route. ``make rc-diagnose``, outside ``make own-checks``,
+splits each of those endpoints into clock, data and the nets of its path
+(section Correlation). ``make unit-wires`` is a report too: it gives the
 global-route length of the nets that reach one unit (``UNIT``, by default
 ``u_writeback``) and the centroid of its cells, and stops on a database without
 global routes.
@@ -575,21 +695,21 @@ endpoints, taken at either global route or extraction, with the extracted
 slack, and the total wire capacitance of every net found in both. The margin
 check holds every endpoint of every stage to its class margin.
 
-Results of the checks on ``signoff_release``, the final run, ``make
-signoff`` from a clean checkout of commit af1f9c5:
+Results of the checks on ``signoff_release_1_2``, the final run of release
+1.2, ``make signoff`` from a clean checkout of commit f74be07:
 
 =================== ============================ ===================================================
 Target              Run                          Result
 =================== ============================ ===================================================
-insertion delay     extracted                    262.7 to 307.9 ps over 17,087 sinks; passes
-outline             floorplan and final          die 211.680 x 162.810 um, 1.3002 to 1, the same
+insertion delay     extracted                    270.0 to 295.4 ps over 13,409 sinks; passes
+outline             floorplan and final          die 203.580 x 156.600 um, 1.3000 to 1, the same
                                                  at the end; passes
-utilization         floorplan                    47.91% of a 206.064 x 158.490 um core; passes
-SLVT share          placed and final             244 of 67,655 cells (0.4%) placed, 388 of 77,404
-                                                 (0.5%) final; passes
+utilization         floorplan                    47.93% of a 197.964 x 152.280 um core; passes
+SLVT share          placed and final             219 of 61,478 cells (0.4%) placed, 2,101 of
+                                                 69,288 (3.0%) final; passes
 key latency         sign-off report              5 cycles; passes
-RC correlation      signal and clock values,     89 of 1,174 endpoints over 25 ps, capacitance
-                    short nets from pins         +0.18%; fails on slack
+RC correlation      route density, clock values, 149 of 1,262 endpoints over 25 ps, capacitance
+                    short nets from pins         +0.41%; fails on slack
 stage margins       every stage                  every class passes, against margins committed
-                                                 before the run
+                                                 before the run, 25.8 ps or more to spare
 =================== ============================ ===================================================

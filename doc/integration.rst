@@ -44,19 +44,19 @@ both      10 ns in shift   scan shift at 100 MHz
 
 The insertion delay of ``clk`` as built, from the ``clk`` port to the
 register and SRAM clock pins on the extracted final layout of run
-``signoff_release_1_1``, with the port driven by a ``BUFx4_ASAP7_75t_R``
+``signoff_release_1_2``, with the port driven by a ``BUFx4_ASAP7_75t_R``
 (the final stage's clock report):
 
 ====== ====================== ================ ============ ================
 Corner Registers              SRAM clock pins  Mean         Port registers
 ====== ====================== ================ ============ ================
-SS     229.6 to 297.7 ps      234.1 to 279.7   262.5 ps     within 12.1 ps
-TT     171.6 to 221.8 ps      174.9 to 209.8   195.5 ps     within 9.4 ps
-FF     138.7 to 180.9 ps      142.4 to 171.1   158.5 ps     within 8.6 ps
+SS     229.3 to 297.6 ps      233.0 to 279.4   261.9 ps     within 11.3 ps
+TT     171.2 to 220.6 ps      174.1 to 209.5   195.1 ps     within 8.7 ps
+FF     138.4 to 179.1 ps      141.7 to 170.8   158.2 ps     within 7.5 ps
 ====== ====================== ================ ============ ================
 
-``pclk`` reaches its registers in 55.6 to 67.4 ps at SS (mean 61.6 ps), 41.2
-to 50.1 at TT and 33.5 to 40.9 at FF. The chip balances the parser and the
+``pclk`` reaches its registers in 55.4 to 67.2 ps at SS (mean 61.3 ps), 41.1
+to 50.0 at TT and 33.3 to 40.9 at FF. The chip balances the parser and the
 stage blocks to the mean arrival of ``clk``, against which the port budgets
 below count. The timing models carry the insertion as clock-tree-path arcs,
 without the driving cell (see Hand-off views). Both clocks must run while
@@ -143,39 +143,20 @@ manager. The reverse signal of each handshake (``prs_ready``,
 interface. In ``shift`` mode every port has 40% of its clock period.
 
 With these budgets the worst slack of each interface on the extracted
-final layout of ``signoff_release_1_1``, timed as the views are written
+final layout of ``signoff_release_1_2``, timed as the views are written
 (without the input driving cell), is:
 
 ============= ========== ========== ========== ==========
 Interface     Setup in   Setup out  Hold in    Hold out
               (SS)       (SS)       (FF)       (FF)
 ============= ========== ========== ========== ==========
-parser        +283.5 ps  +296.9 ps  +15.3 ps   +87.4 ps
-key           +269.0     +245.4     +23.8      +61.4
-write-back    +202.7     +208.8     +15.7      +85.0
-deparse       +140.2     +185.2     +25.8      +57.9
-APB           +5,538.2   +5,756.7   +10.1      +63.8
-scan          +293.0     +216.8     +11.6      +60.5
+parser        +288.5 ps  +297.9 ps  +12.9 ps   +87.2 ps
+key           +275.8     +248.8     +22.2      +61.2
+write-back    +200.3     +211.5     +15.5      +84.1
+deparse       +135.8     +192.4     +18.9      +58.6
+APB           +5,541.3   +5,754.0   +10.2      +63.1
+scan          +297.1     +191.8     +12.2      +60.8
 ============= ========== ========== ========== ==========
-
-The input hold slack is what the block leaves to the chip at its ports, with
-minimum input delays of 0. Inside the block every hold check keeps at least
-10 ps at every corner in the flow's timing, for the chip's flat timing.
-
-Registers
----------
-
-The APB slave decodes a 12-bit byte address, so the chip gives each
-Genoa-PHV a 4 KB window. The register map (profile masks and key selects at
-0x000 to 0x1F0, error counters at 0x200 to 0x20C) is in the Registers section
-of the interface document. An address outside the map answers with
-``apb_pslverr``. After a ``rst_n`` reset the tables are pass-through, every
-container kept and key slot k selecting container k, so traffic flows before
-software has written them. Software changes a profile only while no packet
-uses it, because a profile changed in several writes can be seen half updated
-by a packet in flight. Each register is still seen whole, either before or
-after its write, and the testbench's tables run holds the block to that with
-packets in flight.
 
 Scan
 ----
@@ -183,7 +164,7 @@ Scan
 There are 16 chains. Chains 0 to 14 are on ``clk`` and chain 15 is on
 ``pclk``, with ``scan_in[k]`` and ``scan_out[k]`` at the south edge.
 ``scan_en`` opens every clock gate and selects the scan path, and must be 0
-in functional operation. In the routed netlist of ``signoff_release_1_1``:
+in functional operation. In the routed netlist of ``signoff_release_1_2``:
 
 =========== ======== ======= ===========================================
 Chains      Clock    Flops   ``scan_out`` against ``scan_in``
@@ -210,7 +191,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, with pins on the M9 straps
 of its mesh (1.6 um wide at a 10 um pitch, 19 ``VDD`` and 20 ``VSS`` straps).
 The chip grid must connect to every M9 strap. The specification allows 2% of
 0.63 V (12.6 mV) of static drop per rail at the slow corner. On
-``signoff_release_1_1`` the block's own drop, from its M9 pins to the cells
+``signoff_release_1_2`` the block's own drop, from its M9 pins to the cells
 with the workload's power and the macro estimates below, is 1.02% (6.4 mV), so
 the chip's grid down to the block's pins may take the remaining 0.98%
 (6.2 mV). The macros are estimated
@@ -257,11 +238,11 @@ block.
 
 The setup and hold tables of every input include the spread of the reference
 register's arrival and 0.5 ps more. With the clock ports unslewed, the late
-arrival of the ``clk`` register lies 21.5 ps after the middle of the insertion
-and the early one 20.7 ps before it at SS (16.2 and 13.0 ps at TT, 9.2 and
-13.6 ps at FF). Counted that way, the chip reads every input 0.3 to 4 ps worse
-than the block for setup and 0.3 to 16 ps worse for hold, the larger figures
-at the APB inputs. The clock-to-output arcs are kept as written, because the
+arrival of the ``clk`` register lies 21.6 ps after the middle of the insertion
+and the early one 20.6 ps before it at SS (16.3 and 12.9 ps at TT, 9.9 and
+12.9 ps at FF) on ``signoff_release_1_2``. Counted that way, the chip reads
+every input 0.4 to 4 ps worse than the block for setup and 0.3 to 16 ps worse
+for hold, the larger figures at the APB inputs (``runs/views_release_1_2.rst``). The clock-to-output arcs are kept as written, because the
 block counts an output's capture from the same derated arrivals, which is the
 lenient way round. The outputs therefore read 2 to 22 ps worse than the block,
 by about the spread above for the ``clk`` ports. The chip needs no margin of

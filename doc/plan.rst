@@ -569,7 +569,7 @@ gives 11.2 mV (1.78%) on VDD and 9.8 mV (1.56%) on VSS for 88.3 mW in all
 (run r11_sizing).
 That activity is higher than the workload's, so the estimate lies above the
 sign-off figure, which takes the workload's activity: 1.02% (6.4 mV) for
-99.4 mW on run signoff_release_1_1.
+99.4 mW on run signoff_release_1_2.
 
 First floorplan
 ---------------
@@ -750,7 +750,7 @@ Run               Result                           Where
 ================= ================================ ===========================
 sign-off bench at 12 of 12 runs passed,            ``make ci-function``,
 N = 24            ``packet_interval_cycles`` 4,    commit b60494e; final run
-                  ``key_latency_cycles`` 5         signoff_release_1_1
+                  ``key_latency_cycles`` 5         signoff_release_1_2
 bench at N = 28   all 12 runs passed at each size, ``make bench-sizes``,
 and 32            4.000 and 5                      commit b60494e
 largest records   4.000 with prompt key requests   ``make bench-stress``,
@@ -760,9 +760,9 @@ N = 24            ``func`` with ideal clocks, no   b60494e
                   failing endpoint, no overflow in
                   the trial route
 whole sign-off    SIGNOFF PASS in both modes at    ``make signoff`` from a
-                  SS, TT and FF: setup +126.7 ps,  clean checkout, commit
-                  hold +9.7 ps, drop 1.02%, 69,443 ef4cded (run
-                  placed cells                     signoff_release_1_1)
+                  SS, TT and FF: setup +122.9 ps,  clean checkout, commit
+                  hold +9.7 ps, drop 1.02%, 69,288 f74be07 (run
+                  placed cells                     signoff_release_1_2)
 ================= ================================ ===========================
 
 Short scripts of the project cover what the sign-off command does not measure:

@@ -38,6 +38,7 @@ Run                      Stage reached  WNS (ps)   TNS (ps) Hold (ps) Overflow  
 `trial_grt_hold`_        GDS, checks    +120.6     0        +18.2     161        0         53.3%        15,914
 `trial_seed_2`_          GDS, checks    +121.1     0        +10.3     137        0         52.3%        15,625
 `trial_seed_4`_          GDS, checks    +111.2     0        +10.3     174        0         52.3%        15,628
+`signoff_release_1_2`_   sign-off PASS  +122.9     0        +9.7      132        0 (0)     52.2%        15,619
 ======================== ============== ========== ======== ========= ========== ========= ============ =============
 
 The three trials of release 1.2 start from the clock tree of
@@ -71,17 +72,24 @@ sign-off deck outside the rules that stock blocks break too.
 .. _trial_grt_hold: rc_attempts.rst
 .. _trial_seed_2: rc_attempts.rst
 .. _trial_seed_4: rc_attempts.rst
+.. _signoff_release_1_2: signoff_release_1_2.rst
 
-.. image:: signoff_release_1_1.png
+.. image:: signoff_release_1_2.png
    :width: 640
 
-The picture is the signed-off layout of release 1.1's final run
-(``signoff_release_1_1``), signal wires without the power grid, and
-``signoff_release_1_1_units.png`` its cells coloured by unit (``make
-units-picture``). ``signoff_release.png`` and ``signoff_release_units.png``
-are those of release 1.0's final run. ``signoff_hold_margin.png``
+The picture is the signed-off layout of release 1.2's final run
+(``signoff_release_1_2``), signal wires without the power grid, and
+``signoff_release_1_2_units.png`` its cells coloured by unit (``make
+units-picture``). ``signoff_release_1_1.png`` and
+``signoff_release_1_1_units.png`` are those of release 1.1's final run, and
+``signoff_release.png`` and ``signoff_release_units.png`` those of release
+1.0's. ``signoff_hold_margin.png``
 is the layout of ``signoff_hold_margin``, ``signoff_clean.png`` that of
 ``signoff_clean`` and ``signoff_clock_rc``, ``final.png`` that of
 ``signoff_final`` and ``route_clean.png`` the first clean route.
-``views_release.rst`` and ``views_release_1_1.rst`` record the read-back of
-each release's hand-off views.
+``views_release.rst``, ``views_release_1_1.rst`` and
+``views_release_1_2.rst`` record the read-back of each release's hand-off
+views, and ``views_model_reference.rst`` the models of release 1.1 written
+again with referred input checks. ``rc_diagnosis.rst`` diagnoses the RC
+correlation of release 1.1, and ``rc_attempts.rst`` records the attempts of
+release 1.2.
