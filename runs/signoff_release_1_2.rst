@@ -167,6 +167,13 @@ of its own, ``CHECK_OUT`` set apart from the run's) splits them:
 The best figure of release 1.2 is 96 of 1,161 on ``trial_seed_4``, where 77
 of the misses carry an ECO hold buffer.
 
+CI
+--
+
+``bash .ci/run`` with an empty ``HOME`` in fresh clones gave 10 passed and 0
+failed on f74be07, the release commit, and on 6665ec1, the commit of this
+record and the documents (770 s).
+
 Not checked
 -----------
 
