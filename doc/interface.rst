@@ -226,7 +226,7 @@ beat 1 or 2 out of order                beat dropped, packet in progress abandon
 write-back to a slot not waiting        beat accepted and dropped                                      ``ERR_WB``
 two write-back entries, one container   the higher entry wins                                          none
 ``wb_index`` of N or more               entry ignored                                                  none
-key select of N or more                 key slot is zero                                               none
+key select of N or more                 key slot is zero, the key counted once                         ``ERR_SELECT``
 ======================================= ============================================================== ============
 
 A beat 1 or 2 with no packet in progress is out of order. A packet is in
@@ -241,25 +241,42 @@ APB addresses are byte addresses of 32-bit words. An access to an address not
 in this table is answered with ``apb_pslverr`` high, reads zero and has no
 effect. Reserved bits read zero and ignore writes.
 
-=============== ========= ====== ==============================================================
-Address         Name      Access Fields
-=============== ========= ====== ==============================================================
-0x000 + 0x20p   MASK p    RW     bit c: keep container c of profile p; reset bits 0 to N-1 set
-0x004 + 0x20p   SEL0 p    RW     bits 8j+4:8j: select of key slot j (j = 0 to 3); reset j
-0x008 + 0x20p   SEL1 p    RW     bits 8j+4:8j: select of key slot 4 + j; reset 4 + j
-0x00C + 0x20p   SEL2 p    RW     bits 8j+4:8j: select of key slot 8 + j; reset 8 + j
-0x010 + 0x20p   SEL3 p    RW     bits 8j+4:8j: select of key slot 12 + j; reset 12 + j
-0x200           ERR_START RW     bits 15:0: saturating count; any write clears
-0x204           ERR_ORDER RW     bits 15:0: saturating count; any write clears
-0x208           ERR_HEAD  RW     bits 15:0: saturating count; any write clears
-0x20C           ERR_WB    RW     bits 15:0: saturating count; any write clears
-=============== ========= ====== ==============================================================
+=============== ========== ====== ==============================================================
+Address         Name       Access Fields
+=============== ========== ====== ==============================================================
+0x000 + 0x20p   MASK p     RW     bit c: keep container c of profile p; reset bits 0 to N-1 set
+0x004 + 0x20p   SEL0 p     RW     bits 8j+4:8j: select of key slot j (j = 0 to 3); reset j
+0x008 + 0x20p   SEL1 p     RW     bits 8j+4:8j: select of key slot 4 + j; reset 4 + j
+0x00C + 0x20p   SEL2 p     RW     bits 8j+4:8j: select of key slot 8 + j; reset 8 + j
+0x010 + 0x20p   SEL3 p     RW     bits 8j+4:8j: select of key slot 12 + j; reset 12 + j
+0x200           ERR_START  RW     bits 15:0: saturating count; any write clears
+0x204           ERR_ORDER  RW     bits 15:0: saturating count; any write clears
+0x208           ERR_HEAD   RW     bits 15:0: saturating count; any write clears
+0x20C           ERR_WB     RW     bits 15:0: saturating count; any write clears
+0x210           ERR_SELECT RW     bits 15:0: saturating count of keys; any write clears
+=============== ========== ====== ==============================================================
 
 p is the profile, 0 to 15. Mask bits N to 31 read zero and ignore writes, so
 MASK p reads 0x00FFFFFF after a reset at N = 24. Each select field stores and
 reads back all 5 bits, 0 to 31, and a select of N or more gives a key slot of
 zero. A counter increments by one for each event and stops at 0xFFFF. A write
 that clears a counter in the cycle of an event leaves it at zero.
+
+``ERR_SELECT`` counts keys, not key slots. A key counts once when one or more
+of the 16 selects it was built with are N or more, however many slots are zero.
+For a request accepted at edge t, the key reads its profile's selects as the
+table holds them after edge t + 1, and the counter increments at edge t + 5,
+the edge at which ``key_valid`` rises for the key. At N = 32 no select can be N
+or more, and the counter stays at zero. The counter follows the rules of the
+other counters: it stops at 0xFFFF, any write clears it, a write that clears it
+at the edge of an increment leaves it at zero, and a core reset clears it. A
+key whose ``key_valid`` rises at edge E + 2 of a core reset is counted and then
+cleared at E + 3, and the keys that are never sent are never counted.
+
+``ERR_SELECT`` is built only by the functional ECO of release 1.4, from the RTL
+with the ECO's patch. In release 1.3, and in the RTL from which its database is
+rebuilt, 0x210 is not in the table: an access to it is answered with
+``apb_pslverr`` high, reads zero and has no effect.
 
 APB transfers. The slave follows the APB protocol with wait states. It takes
 an access at a ``pclk`` edge in the access phase, sampling ``apb_pwrite``,
@@ -281,6 +298,8 @@ served normally. A request with X = E or X = R + 1 can therefore get either
 outcome.
 
 The answer is fixed at the edge at which the ``clk`` logic sees the request. A
+read of a counter that the ``clk`` logic sees at edge S returns the count as it
+stands after edge S, and a write clears the counter at edge S + 1. A
 core reset that comes later, while the answer crosses to ``pclk``, changes
 neither ``apb_prdata`` nor ``apb_pslverr``, so a read served before the reset
 returns the value that the register held before it.
@@ -300,6 +319,11 @@ APB write and a packet's table read                 the order is free. The packe
                                                     changed in several writes can be seen half updated by a packet in
                                                     flight. A packet whose beat 0 is taken after the write's
                                                     ``apb_pready`` sees the write.
+APB write to a select and a key of that profile     the order is free. The key and ``ERR_SELECT`` see the same
+                                                    selects, those that the table holds after edge t + 1 (request
+                                                    accepted at t). The key counts exactly when one of the selects
+                                                    that built it is N or more, whether the write lands before or
+                                                    after that edge.
 write-back and the key of one slot                  a write-back accepted for the slot before edge t + 6 (the key
                                                     request accepted at t) is dropped and counted in ``ERR_WB``. From
                                                     t + 6 on it is the packet's write-back, and no write-back reaches
