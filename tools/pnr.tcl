@@ -29,3 +29,10 @@ proc clock_tree_targets {skew slew} {
 proc net_layers {nets layers} {
   set_net_routing -layers $layers $nets
 }
+
+# A functional change: the design takes on a new netlist. Registers, macros and ports pair by name, routed nets
+# that a proof shows equal to the new netlist's are kept, the rest of the new cones comes in placed near its
+# connections, and gates that nothing reads any more go.
+proc take_netlist {netlist top} {
+  update_netlist -top $top $netlist
+}
