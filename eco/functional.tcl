@@ -1,9 +1,11 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] .. flow settings route.tcl]
+source [file join [file dirname [info script]] .. flow clock_report.tcl]
 
-read_kit
+read_kit_corners
 read_db $::env(ECO_START)
-read_constraints
+set ::clock_tree_built 1
+read_modes
 set block [ord::get_db_block]
 set db [ord::get_db]
 set reports $build/functional
@@ -32,11 +34,6 @@ proc driver_term {net} {
 
 proc is_register {inst} {
   expr {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]}
-}
-
-proc is_gate {inst} {
-  set master [$inst getMaster]
-  expr {![$master isBlock] && ![is_register $inst] && [$master getType] eq "CORE"}
 }
 
 proc center {inst} {
@@ -81,157 +78,73 @@ proc gated {net} {
 # fillers make room for the new cells, and every start cell stays where it is
 remove_fillers
 
-# the patch: new nets and cells, then register inputs moved to their new cones
-set new_insts {}
-set new_registers {}
-set rewired_nets {}
-set touched_nets {}
-set handle [open $::env(ECO_PATCH)]
-while {[gets $handle line] >= 0} {
-  set fields [split $line \t]
-  switch [lindex $fields 0] {
-    net {
-      odb::dbNet_create $block [lindex $fields 1]
-    }
-    gate - register {
-      lassign $fields kind name master_name
-      set master [$db findMaster $master_name]
-      if {$master eq "NULL"} {
-        error "functional: no master $master_name"
-      }
-      set inst [odb::dbInst_create $block $master $name]
-      lappend new_insts $inst
-      if {$kind eq "register"} {
-        lappend new_registers $inst
-      }
-    }
-    connect {
-      lassign $fields - name pin net_name
-      if {$net_name eq "@clock"} {
-        continue
-      }
-      set net [$block findNet $net_name]
-      if {$net eq "NULL"} {
-        error "functional: no net $net_name for $name/$pin"
-      }
-      [[$block findInst $name] findITerm $pin] connect $net
-      lappend touched_nets [$net getName]
-    }
-    rewire {
-      lassign $fields - name pin net_name before_name
-      set term [[$block findInst $name] findITerm $pin]
-      if {[[$term getNet] getName] ne $before_name} {
-        error "functional: $name/$pin is on [[$term getNet] getName], not on $before_name"
-      }
-      lappend rewired_nets [$term getNet]
-      $term disconnect
-      $term connect [$block findNet $net_name]
-    }
-    default {
-      error "functional: line not understood: $line"
-    }
-  }
-}
-close $handle
-puts [format "functional: %d cells and %d registers added by the patch" \
-  [expr {[llength $new_insts] - [llength $new_registers]}] [llength $new_registers]]
-
-# dead gates of the old cones go, back from the nets that the registers left
-set removed {}
-set queue [lmap net $rewired_nets {$net getName}]
-while {[llength $queue] > 0} {
-  set net [$block findNet [lindex $queue 0]]
-  set queue [lrange $queue 1 end]
-  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
-    continue
-  }
-  set loads 0
-  foreach term [$net getITerms] {
-    if {[$term isInputSignal]} {
-      incr loads
-    }
-  }
-  if {$loads > 0} {
-    lappend touched_nets [$net getName]
-    continue
-  }
-  set driver [driver_term $net]
-  if {$driver ne "" && [is_gate [$driver getInst]]} {
-    set inst [$driver getInst]
-    foreach term [$inst getITerms] {
-      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
-        lappend queue [[$term getNet] getName]
-      }
-    }
-    lappend removed "[$inst getName]\t[[$inst getMaster] getName]"
-    odb::dbInst_destroy $inst
-  }
-  if {[driver_term $net] eq ""} {
-    odb::dbNet_destroy $net
-  }
-}
-set channel [open $reports/removed.txt w]
-puts $channel [join [lsort $removed] \n]
-close $channel
-puts "functional: [llength $removed] dead gates removed"
-
-# new cells start at the mean of the cells they connect to: the driver of each input and the loads of each output
-proc neighbours {inst} {
+proc connections {inst} {
   set found {}
   foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    if {[$term isInputSignal]} {
-      set driver [driver_term $net]
-      if {$driver ne ""} {
-        lappend found [$driver getInst]
-      }
-    } else {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal]} {
-          lappend found [$load getInst]
-        }
-      }
+    if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL"} {
+      lappend found [[$term getMTerm] getName] [[$term getNet] getName]
     }
   }
   return $found
 }
 
+set before {}
+set wiring {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set wiring [$inst getName] [connections $inst]
+}
+
+set channel [open $reports/start.txt w]
+puts $channel [join [lsort [dict keys $before]] \n]
+close $channel
+
+# the patched netlist, with the routed design's scan flops and chains in it
+take_netlist $::env(ECO_NETLIST) $top
+
+# new cells take the synthesized names, which the update writes with escaped brackets
+set new_insts {}
+set new_registers {}
+set resized {}
+set after {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] && [string first "\\" $name] >= 0} {
+    set name [string map {"\\" ""} $name]
+    if {![$inst rename $name]} {
+      error "functional: [$inst getName] cannot take the name $name"
+    }
+  }
+  dict set after $name 1
+  if {![dict exists $before $name]} {
+    lappend new_insts $inst
+    if {[is_register $inst]} {
+      lappend new_registers $inst
+    }
+  } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend resized "$name\t[dict get $before $name]\t[[$inst getMaster] getName]"
+  }
+}
+set removed {}
+dict for {name master} $before {
+  if {![dict exists $after $name]} {
+    lappend removed "$name\t$master"
+  }
+}
+puts [format "functional: %d cells and %d registers added, %d cells removed, %d resized" \
+  [expr {[llength $new_insts] - [llength $new_registers]}] [llength $new_registers] [llength $removed] \
+  [llength $resized]]
+foreach {file lines} [list removed.txt $removed resized.txt $resized] {
+  set channel [open $reports/$file w]
+  puts $channel [join [lsort $lines] \n]
+  close $channel
+}
+set touched_nets {}
+
+# new cells stand near their connections, where the netlist update put them
 foreach inst $new_insts {
   set is_new($inst) 1
-}
-foreach pass {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19} {
-  foreach inst $new_insts {
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach other [neighbours $inst] {
-      if {[info exists is_new($other)]} {
-        if {![info exists place($other)]} {
-          continue
-        }
-        lassign $place($other) x y
-      } else {
-        lassign [center $other] x y
-      }
-      incr sum_x $x
-      incr sum_y $y
-      incr count
-    }
-    if {$count > 0} {
-      set place($inst) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-    }
-  }
-}
-foreach inst $new_insts {
-  if {![info exists place($inst)]} {
-    error "functional: [$inst getName] connects to no placed cell"
-  }
-  lassign $place($inst) x y
-  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
-  $inst setPlacementStatus PLACED
+  set place($inst) [center $inst]
 }
 
 # each new register joins the ungated leaf of the nearest register of its clock, and that register's chain just
@@ -260,23 +173,43 @@ foreach inst $new_registers {
   if {$best eq ""} {
     error "functional: no register on an ungated clk leaf for [$inst getName]"
   }
-  set leaf [[$best findITerm CLK] getNet]
-  [$inst findITerm CLK] connect $leaf
-  [$inst findITerm SE] connect [[$best findITerm SE] getNet]
   set scan_input [$best findITerm SI]
-  [$inst findITerm SI] connect [$scan_input getNet]
-  lappend touched_nets [[$scan_input getNet] getName] [$leaf getName] [[[$best findITerm SE] getNet] getName]
+  foreach {pin net} [list CLK [[$best findITerm CLK] getNet] SE [[$best findITerm SE] getNet] SI [$scan_input getNet]] {
+    set term [$inst findITerm $pin]
+    if {[$term getNet] ne "NULL"} {
+      lappend touched_nets [[$term getNet] getName]
+      $term disconnect
+    }
+    $term connect $net
+    lappend touched_nets [$net getName]
+  }
   $scan_input disconnect
   $scan_input connect [[$inst findITerm QN] getNet]
+  set leaf [[$inst findITerm CLK] getNet]
   puts [format "functional: %s on leaf %s, scanned ahead of %s, %.1f um away" [$inst getName] [$leaf getName] \
     [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 global_connect
 
-# legal sites for the new cells alone
+# start cells that the update rewired, which repair may change as it does new ones
+set rewired {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $wiring $name] && [dict get $wiring $name] ne [connections $inst]} {
+    lappend rewired "$name\t[[$inst getMaster] getName]"
+  }
+}
+set channel [open $reports/rewired.txt w]
+puts $channel [join [lsort $rewired] \n]
+close $channel
+puts "functional: [llength $rewired] start cells with pins on other nets"
+
+# legal sites for the new and resized cells alone
 set locked {}
 foreach inst [$block getInsts] {
-  if {![info exists is_new($inst)] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {![info exists is_new($inst)] && [dict get $before $name] eq [[$inst getMaster] getName] \
+    && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -305,6 +238,8 @@ foreach name [lsort -unique $touched_nets] {
 }
 puts "functional: $rerouted routed nets lose their wires for the router"
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+report_scenes functional
 
 # chains as they now run, in the form of the stitch's report
 proc next_scan_input {net} {
@@ -352,4 +287,75 @@ close $channel
 puts [format "functional: %d instances at the start, %d now" $start_insts [llength [$block getInsts]]]
 
 write_db $build/functional/functional.odb
-write_def $build/functional/functional.def
+
+# Repair on the global routes with the release's margins of that stage. Start cells that the patch left alone keep
+# their size and place, so that repair works on the new, resized and rewired cells and adds buffers.
+set free {}
+foreach file {added.txt resized.txt rewired.txt} {
+  set channel [open $reports/$file]
+  while {[gets $channel line] >= 0} {
+    if {$line ne ""} {
+      dict set free [lindex [split $line \t] 0] 1
+    }
+  }
+  close $channel
+}
+set kept {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE" && ![dict exists $free [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend kept $inst
+  }
+}
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set touches 0
+  foreach term [$net getITerms] {
+    if {[dict exists $free [[$term getInst] getName]]} {
+      set touches 1
+      break
+    }
+  }
+  if {!$touches} {
+    $net setDoNotTouch 1
+    lappend kept_nets $net
+  }
+}
+puts "functional: [llength $kept] start cells and [llength $kept_nets] nets kept as they are, [dict size $free] cells new or changed"
+
+global_route -start_incremental
+scan_enable_free
+repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin)
+scan_enable_held
+repair_timing -setup -setup_margin $route(setup_margin)
+repair_timing -hold -hold_margin $route(hold_margin)
+set locked {}
+foreach inst $kept {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+estimate_parasitics -global_routing
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
+foreach net $kept_nets {
+  $net setDoNotTouch 0
+}
+report_scenes functional_repaired
+clock_report functional_repaired $reports/clock.txt
+report_checks -path_delay max -group_path_count 20 -digits 1 > $reports/paths.txt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/hold_paths.txt
+
+write_db $build/functional/repaired.odb
+write_def $build/functional/repaired.def

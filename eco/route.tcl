@@ -4,29 +4,57 @@ source [file join [file dirname [info script]] .. flow settings eco.tcl]
 source [file join [file dirname [info script]] .. flow clock_report.tcl]
 
 read_kit_corners
-read_db $build/functional/functional.odb
+read_db $build/functional/repaired.odb
 set ::clock_tree_built 1
 read_modes
 set block [ord::get_db_block]
 set reports $build/eco_route
 set layers [list -bottom_routing_layer $kit(signal_bottom) -top_routing_layer $kit(signal_top)]
 
-# The start cells keep their size and place: repair may add buffers on their nets, but sizes and moves are left
-# to the new cells, so that the frozen placement holds.
-set added {}
-set handle [open $build/functional/added.txt]
-while {[gets $handle line] >= 0} {
-  dict set added [lindex [split $line \t] 0] 1
+# start cells that the patch left alone keep their size and place
+set free {}
+foreach file {added.txt resized.txt rewired.txt} {
+  set channel [open $build/functional/$file]
+  while {[gets $channel line] >= 0} {
+    if {$line ne ""} {
+      dict set free [lindex [split $line \t] 0] 1
+    }
+  }
+  close $channel
 }
-close $handle
+set start {}
+set channel [open $build/functional/start.txt]
+while {[gets $channel name] >= 0} {
+  dict set start $name 1
+}
+close $channel
 set start_cells {}
 foreach inst [$block getInsts] {
-  if {![dict exists $added [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+  set name [$inst getName]
+  if {[dict exists $start $name] && ![dict exists $free $name] && [[$inst getMaster] getType] eq "CORE"} {
     lappend start_cells $inst
     $inst setDoNotTouch 1
   }
 }
-puts "eco_route: [llength $start_cells] start cells kept as they are, [dict size $added] new ones"
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set touches 0
+  foreach term [$net getITerms] {
+    set name [[$term getInst] getName]
+    if {![dict exists $start $name] || [dict exists $free $name]} {
+      set touches 1
+      break
+    }
+  }
+  if {!$touches} {
+    $net setDoNotTouch 1
+    lappend kept_nets $net
+  }
+}
+puts "eco_route: [llength $start_cells] start cells and [llength $kept_nets] nets kept as they are"
 
 # the changed nets, routed on the guides of the functional stage
 detailed_route {*}$layers -droute_end_iter $route(end_iteration) -or_seed $route(seed) -verbose 1
@@ -52,6 +80,9 @@ puts "eco_route: $faults wiring faults"
 
 foreach inst $start_cells {
   $inst setDoNotTouch 0
+}
+foreach net $kept_nets {
+  $net setDoNotTouch 0
 }
 extract_routed $kit(rcx_rules)
 report_scenes eco_route

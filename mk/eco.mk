@@ -34,30 +34,67 @@ $(ECO_BUILD)/synth/synth.v: $(call stamp,$(ECO_SRC)/design.json $(SDC_FUNC) $(SY
 ECO_START := $(BUILD)/final/final.odb
 ECO_TWINS := $(foreach vt,R L SL,--scan-twin DFFHQNx1_ASAP7_75t_$(vt)=SDFHx1_ASAP7_75t_$(vt))
 
-$(ECO_BUILD)/functional/patch.tsv: $(call stamp,$(BUILD)/final/$(TOP).v $(BUILD)/final/final.def \
-  $(ECO_BUILD)/synth/synth.v eco/compare_points.txt eco/start.md5 scripts/eco_cones.py) $(KIT_INPUTS)
+$(ECO_BUILD)/functional/patched.v: $(call stamp,$(BUILD)/final/$(TOP).v $(BUILD)/final/final.def \
+  $(ECO_BUILD)/synth/synth.v eco/compare_points.txt eco/start.md5 scripts/eco_scan_netlist.py) $(KIT_INPUTS)
 	@mkdir -p $(@D)
 	test "$$(md5sum < $(BUILD)/final/final.def | cut -d' ' -f1)" = "$$(cut -d' ' -f1 eco/start.md5)" \
 	  || { echo "eco: $(BUILD)/final/final.def is not the start database that eco/start.md5 pins"; exit 1; }
-	python3 scripts/eco_cones.py --routed $(BUILD)/final/$(TOP).v --patched $(ECO_BUILD)/synth/synth.v \
-	  --registers eco/compare_points.txt --kit $(KIT_DIR)/kit.tcl --constant scan_en=0 $(ECO_TWINS) \
-	  --out $@ | tee $(@D)/cones.log
+	python3 scripts/eco_scan_netlist.py --routed $(BUILD)/final/$(TOP).v --patched $(ECO_BUILD)/synth/synth.v \
+	  --registers eco/compare_points.txt --kit $(KIT_DIR)/kit.tcl $(ECO_TWINS) --out $@ | tee $(@D)/scan_netlist.log
 
 # the patch in the routed database, the new cells placed, clocked and scanned
-eco-functional: $(ECO_BUILD)/functional/functional.odb
+eco-functional: $(ECO_BUILD)/functional/repaired.odb
 
-$(ECO_BUILD)/functional/functional.odb: $(call stamp,$(ECO_START) $(ECO_BUILD)/functional/patch.tsv \
-  eco/functional.tcl flow/common.tcl $(PNR_PROCS)) $(KIT_INPUTS)
+$(ECO_BUILD)/functional/repaired.odb: $(call stamp,$(ECO_START) $(ECO_BUILD)/functional/patched.v \
+  eco/functional.tcl $(SDC_FUNC) $(SDC_SHIFT) flow/common.tcl flow/settings/route.tcl flow/clock_report.tcl \
+  $(PNR_PROCS)) $(KIT_INPUTS)
 	@mkdir -p $(@D)
-	ECO_START=$(ECO_START) ECO_PATCH=$(ECO_BUILD)/functional/patch.tsv BUILD=$(ECO_BUILD) $(PNR_RUN) eco/functional.tcl \
+	ECO_START=$(ECO_START) ECO_NETLIST=$(ECO_BUILD)/functional/patched.v BUILD=$(ECO_BUILD) $(PNR_RUN) eco/functional.tcl \
 	  > $(@D)/functional.log 2>&1 || { tail -30 $(@D)/functional.log; exit 1; }
-	@grep -E '^(functional|scan_stitch):' $(@D)/functional.log
+	@grep -E '^(functional|functional_repaired|scan_stitch):' $(@D)/functional.log
 
 # the changed nets routed, repair of limits and of timing at every corner with the release's margins, fill
 eco-route: $(ECO_BUILD)/eco_route/eco_route.odb
 
-$(ECO_BUILD)/eco_route/eco_route.odb: $(call stamp,$(ECO_BUILD)/functional/functional.odb eco/route.tcl $(SDC_FUNC) \
+$(ECO_BUILD)/eco_route/eco_route.odb: $(call stamp,$(ECO_BUILD)/functional/repaired.odb eco/route.tcl $(SDC_FUNC) \
   $(SDC_SHIFT) flow/common.tcl flow/settings/route.tcl flow/settings/eco.tcl flow/clock_report.tcl $(PNR_PROCS)) $(KIT_INPUTS)
 	@mkdir -p $(@D)
 	$(call timed,BUILD=$(ECO_BUILD) $(PNR_RUN) eco/route.tcl > $(@D)/eco_route.log 2>&1 || { tail -30 $(@D)/eco_route.log; exit 1; },../$(notdir $(ECO_BUILD))/eco_route)
 	@grep -E '^eco_route' $(@D)/eco_route.log
+
+# final database, netlist, parasitics, GDS and views of the ECO, by the release's own stage rules
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) FINAL_FROM=eco_route/eco_route.odb
+
+.PHONY: eco eco-views eco-own-checks signoff-eco1
+
+eco: $(ECO_BUILD)/eco_route/eco_route.odb
+	$(ECO_MAKE) gds
+
+eco-views: eco
+	$(ECO_MAKE) views
+
+# own checks that apply to an incremental layout; the RC correlation and the stage margins belong to the stages
+# of the base flow, which the ECO does not run again
+SIGNOFF_ECO_OUT ?= build/signoff_$(notdir $(ECO_BUILD))
+ECO_CHECKS := CHECK_RUN=$(ECO_BUILD) PLACE_CHECK_DEF=$(BUILD)/place/place.def \
+  FLOORPLAN_START_DEF=$(BUILD)/floorplan/floorplan.def SIGNOFF_REPORT=$(SIGNOFF_ECO_OUT)/report.json
+
+eco-own-checks:
+	@status=0; \
+	for check in check-insertion check-outline check-slvt check-key-latency; do \
+	  $(MAKE) --no-print-directory $$check $(ECO_CHECKS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory scan-shift BUILD=$(ECO_BUILD) SCAN_REPORT=$(ECO_BUILD)/functional/functional.log \
+	  VERIFY_DIR=build/verify_$(ECO) || status=1; \
+	$(MAKE) --no-print-directory eco-xcheck || status=1; \
+	exit $$status
+
+# the release 1.3 database rebuilt, the ECO on it, and the sign-off of the ECO's level
+signoff-eco1:
+	rm -rf $(BUILD) $(ECO_BUILD)
+	$(MAKE) gds
+	$(MAKE) eco
+	@status=0; signoff run signoff/$(TOP)_$(ECO).toml -D build=$(ECO_BUILD) -D base=$(BUILD) --out $(SIGNOFF_ECO_OUT) \
+	  -j $(THREADS) $(SIGNOFF_ARGS) > $(ECO_BUILD)/signoff.log 2>&1 || status=$$?; \
+	  grep -E '^(FAIL|ERROR) ' $(ECO_BUILD)/signoff.log || true; tail -1 $(ECO_BUILD)/signoff.log; \
+	  $(MAKE) -k eco-own-checks || status=1; exit $$status

@@ -77,3 +77,24 @@ reason = "each reset enters only the two-flop synchronizer of its own domain and
 
 [power]
 mode = "func"
+
+# Release 1.3's final layout is the start. The release holds no spare cells, so the patch is made in every layer
+# and logic and base layers are not kept.
+[frozen]
+start = "$base/final/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "cells_resized"
+
+[[goal]]
+figure = "cells_moved"
+
+[[goal]]
+figure = "nets_rerouted"
