@@ -29,3 +29,10 @@ $(ECO_BUILD)/synth/synth.v: $(call stamp,$(ECO_SRC)/design.json $(SDC_FUNC) $(SY
 	@mkdir -p $(@D)
 	BUILD=$(ECO_BUILD) $(SYNTH_RUN) $(ECO_RTL) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	@grep -E '^(cells|area|slvt|registers|worst)' $(@D)/summary.txt
+
+# netlists of the equivalence checks, and the register that the bad copy changes
+ECO_NETLIST ?= $(ECO_BUILD)/final/$(TOP).v
+BASE_NETLIST ?= $(BUILD)/final/$(TOP).v
+ECO_POINTS ?= eco/compare_points.txt
+ECO_BAD_REGISTER := u_config.u_counters.g_counter[3].count[0]
+ECO_BAD_SOURCE := u_config.u_counters.g_counter[2].count[5]
