@@ -41,5 +41,7 @@ $(EQ_DIR)/pass: $(call stamp,$(BUILD)/gpl/$(TOP).v $(RTL) $(BUILD)/synth/synth.v
 	tail -3 $(EQ_DIR)/run.log
 	touch $@
 
+include tools/eco_equivalence.mk
+
 # lines of the router's log that sum up detailed routing
 PNR_ROUTE_SUMMARY = ^\[(INFO|WARNING) DRT-(0199|9905|9910)\]
