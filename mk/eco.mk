@@ -98,3 +98,10 @@ signoff-eco1:
 	  -j $(THREADS) $(SIGNOFF_ARGS) > $(ECO_BUILD)/signoff.log 2>&1 || status=$$?; \
 	  grep -E '^(FAIL|ERROR) ' $(ECO_BUILD)/signoff.log || true; tail -1 $(ECO_BUILD)/signoff.log; \
 	  $(MAKE) -k eco-own-checks || status=1; exit $$status
+
+# netlists of the equivalence checks, and the register that the bad copy changes
+ECO_NETLIST ?= $(ECO_BUILD)/final/$(TOP).v
+BASE_NETLIST ?= $(BUILD)/final/$(TOP).v
+ECO_POINTS ?= eco/compare_points.txt
+ECO_BAD_REGISTER := u_config.u_counters.g_counter[3].count[0]
+ECO_BAD_SOURCE := u_config.u_counters.g_counter[2].count[5]
