@@ -225,14 +225,25 @@ $(VIEW_COPIES):
 SIGNOFF_OUT ?= build/signoff_$(notdir $(BUILD))
 SIGNOFF_ARGS ?=
 
-# the own checks run whatever the verdict, so that one failure does not hide another
+# Every level from a clean checkout: the release 1.3 design to GDS with its sign-off, then functional ECO 1 on
+# that database with its own. SIGNOFF_LEVELS picks the sign-offs; the base database is always rebuilt, since the
+# ECO starts from it. The own checks run whatever the verdict, so that one failure does not hide another.
+SIGNOFF_LEVELS ?= $(TOP) $(TOP)_eco1
+
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(BUILD)_eco1
 	$(MAKE) gds
-	@status=0; signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) \
-	  > $(BUILD)/signoff.log 2>&1 || status=$$?; \
+	@status=0; \
+	if [[ " $(SIGNOFF_LEVELS) " == *" $(TOP) "* ]]; then \
+	  signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) \
+	    > $(BUILD)/signoff.log 2>&1 || status=$$?; \
 	  grep -E '^(FAIL|ERROR) ' $(BUILD)/signoff.log || true; tail -1 $(BUILD)/signoff.log; \
-	  $(MAKE) -k own-checks || status=1; exit $$status
+	  $(MAKE) -k own-checks || status=1; \
+	fi; \
+	if [[ " $(SIGNOFF_LEVELS) " == *" $(TOP)_eco1 "* ]]; then \
+	  $(MAKE) signoff-eco1 || status=1; \
+	fi; \
+	exit $$status
 
 # layout pictures
 pictures: $(BUILD)/floorplan/floorplan.png $(BUILD)/gpl/gpl.png $(BUILD)/place/place.png \

@@ -260,7 +260,8 @@ p is the profile, 0 to 15. Mask bits N to 31 read zero and ignore writes, so
 MASK p reads 0x00FFFFFF after a reset at N = 24. Each select field stores and
 reads back all 5 bits, 0 to 31, and a select of N or more gives a key slot of
 zero. A counter increments by one for each event and stops at 0xFFFF. A write
-that clears a counter in the cycle of an event leaves it at zero.
+clears a counter at one ``clk`` edge, and a clear at the edge at which an event
+would increment the counter leaves it at zero.
 
 ``ERR_SELECT`` counts keys, not key slots. A key counts once when one or more
 of the 16 selects it was built with are N or more, however many slots are zero.
@@ -268,8 +269,9 @@ For a request accepted at edge t, the key reads its profile's selects as the
 table holds them after edge t + 1, and the counter increments at edge t + 5,
 the edge at which ``key_valid`` rises for the key. At N = 32 no select can be N
 or more, and the counter stays at zero. The counter follows the rules of the
-other counters: it stops at 0xFFFF, any write clears it, a write that clears it
-at the edge of an increment leaves it at zero, and a core reset clears it. A
+other counters: it stops at 0xFFFF, any write clears it, a clear at the edge
+of an increment leaves it at zero, and a core reset clears it. Only the whole
+address 0x210 selects it. A
 key whose ``key_valid`` rises at edge E + 2 of a core reset is counted and then
 cleared at E + 3, and the keys that are never sent are never counted.
 

@@ -735,6 +735,165 @@ of at most 69 ps at FF, and the read paths keep their hold. These figures rest
 on the typical-only views and are estimates. The insertion limit of 350 ps
 binds the latest register, not the macros.
 
+Functional ECO 1: ERR_SELECT
+----------------------------
+
+Release 1.4 adds the ``ERR_SELECT`` counter (interface document, Registers) as
+a functional ECO on the routed database of release 1.3, so that closure is not
+run again. The RTL and scripts of release 1.3 stay as they are and make still
+rebuilds that database, whose final DEF is pinned by its checksum
+(``eco/start.md5``). The RTL change is ``eco/rtl.patch``, and the testbench and
+model change is ``eco/bench.patch``. Make applies both to a copy under the
+build folder.
+
+RTL patch
+~~~~~~~~~
+
+================= ==============================================================
+Module            Change
+================= ==============================================================
+``phv_key_unit``  ``select_over`` is high when one of the 16 selects in
+                  ``select_q`` is N or more, compared on six bits so that
+                  nothing is flagged at N = 32. ``select_error_q``, cleared by
+                  the core reset, takes ``stage3_q`` and ``select_over`` and is
+                  the event, high in the cycle before ``key_valid``.
+``genoa_phv``     The event is wired from the key unit to the configuration.
+``phv_config``    Decode of 0x210 on all 12 address bits
+                  (``select_counter_hit``), its clear on any write, its read
+                  into bits 15:0, and a fifth event. The other decodes are
+                  unchanged.
+``phv_config_``   A fifth counter, under the rules of the other four.
+``counters``
+================= ==============================================================
+
+``select_q`` holds a key's selects from the edge that ends its stage 1 to the
+same edge of the next key, which comes two cycles later at the earliest. The
+flag is therefore sampled in stage 3, and the event register is high in stage
+4, so that the counter changes at the edge at which ``key_valid`` rises. The
+key's data and its count come from the same ``select_q``, which gives the
+outcome that the interface document states for a select write meeting a key.
+
+The registers of the patch are listed in ``eco/compare_points.txt``. The 17
+new ones are the counter's 16 bits and the event register. The 17 changed ones
+are ``acknowledge_rdata[15:0]`` and ``acknowledge_error``. Bits 31 to 16 of
+the read register keep their function, since 0x210 read zero before the change
+and reads zero in those bits after it. Every other register keeps its next
+state, which the equivalence check against release 1.3 proves.
+
+Distance and timing budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.3 the ``select_q`` flops lie at x = 99 to 165 um and y = 72 to
+124 um, and the counters and the APB read register at x = 64 to 95 um and
+y = 4 to 23 um, 137 um apart centre to centre and up to 221 um corner to
+corner. One cycle is 943 ps. At SS the registers are reached at 230 to 315 ps,
+so up to 85 ps of skew, and 5% OCV and 30 ps of setup uncertainty take about
+50 ps more. With about 100 ps of clock-to-output and setup, some 710 ps remain
+for each leg. The event register sits beside the key unit and the new counter
+between the two units, at x = 85 to 94 um and y = 45 to 53 um, which splits
+the distance into three legs:
+
+=========================== ========== ===========================================
+Leg                         Length     Logic
+=========================== ========== ===========================================
+``select_q`` to event       up to 66   16 six-bit compares and an OR tree, about
+register                    um         six levels
+event register to counter   up to 159  the 16-bit saturating increment, about ten
+                            um         levels
+counter to read register    up to 79   the read mux, three levels
+                            um
+=========================== ========== ===========================================
+
+A buffered route of 159 um costs about 110 ps at SS, and ten levels about
+400 ps, so each leg fits in the cycle without a pipeline stage beyond the
+event register, which also releases ``select_q`` for the next key. The
+slacks that the final run measures on these legs are in its record.
+
+Size of the patch
+~~~~~~~~~~~~~~~~~
+
+Synthesis of the patched RTL with the release's script and constraints gives
+55,614 cells and 13,501 registers, against 54,791 and 13,484 for release 1.3.
+The 823 extra cells are mostly the same logic regrouped: resynthesis
+rearranges the table read mux, whose cones end at the changed read register.
+What the patch adds to the routed design is therefore set by the way it is
+taken in, below. Taken in by the router's netlist update, it is 247 gates and
+17 registers added, 23 gates removed, 7 gates resized and 45 start cells with
+a pin on another net.
+
+Taking the patch in
+~~~~~~~~~~~~~~~~~~~
+
+#. The synthesized netlist of the patched RTL gets the routed design's scan
+   flops and chains (``scripts/eco_scan_netlist.py``). Each register takes its
+   routed master and its scan input from its routed predecessor, and each chain
+   end drives its ``scan_out``. A new register takes its scan twin, with its
+   scan pins on ``scan_en`` until it is stitched.
+#. The router's netlist update takes this netlist into the routed database
+   (``tools/pnr.tcl``). Registers, macros and ports pair by name, since gate
+   and net names differ between the two netlists. A proof shows which routed
+   nets already carry the new netlist's signals (6,800 of them), only the rest
+   of the changed registers' fan-in cones comes in, and the gates that nothing
+   reads any more are removed. A first version copied the cones whole, taking
+   only SAT-proved equal nets from the routed netlist. It added 536 cells and
+   removed 407, because the table read mux was regrouped, and was dropped
+   (``runs/eco1_trials.rst``).
+#. The fillers are removed. New cells stand where the update put them, near
+   their connections, and are legalized with every unchanged start cell locked.
+#. Each new register joins the nearest ungated ``clk`` leaf, measured to the
+   leaf's buffer, with at most four new registers a leaf. The tree's clusters
+   hold up to 24 sinks within 40 um, and eight new registers on one leaf raised
+   its clock-pin slew at TT to 59 ps against the sign-off limit of 60 ps. The
+   insertion delay must stay at or below 350 ps.
+#. Each new register is scanned just ahead of the nearest register on its
+   leaf, in that register's chain. It takes that register's scan input net,
+   with whatever hold buffers are on it, so the link from the register before
+   keeps its buffers, and the new link into the register lies within one leaf.
+   Chains 5, 6 and 7 grow to 898, 898 and 900 flops, and the others keep 893
+   (chain 15, on ``pclk``, 81).
+#. The touched nets are routed globally, and setup and hold are repaired on
+   the global routes with the release's margins of that stage (95 ps and
+   10 ps). Start cells and nets that the patch left alone are marked
+   don't-touch, so that repair sizes and buffers only the new logic and its
+   nets. The changed nets are then routed in detail, repaired on extracted
+   wires with the ECO stage's margins (5 ps and 10 ps), the fillers go back,
+   and the router mends what they touch. Final database, netlist, parasitics,
+   GDS and views are made by the release's own stage rules.
+
+Sign-off configuration and goals
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/genoa_phv_eco1.toml`` has the base's modes, macros, crossings and
+allowances and the specification's limits of the ECO level. Its ``[frozen]``
+table starts from release 1.3's final DEF and keeps the ports, pins, pin
+order, outline, placement and clock tree. Release 1.3 has no spare cells, so
+the change is made in every layer, and neither the logic nor the base layers
+are kept. The exceptions are the new registers (clock tree), the gates that
+the update removes and the start cells that it resizes and that legalization
+moves (placement).
+
+The goals on the ECO's own figures are derived from the patch as taken in,
+before the final run. The update adds 264 cells, removes 23, resizes 7 and
+puts a pin of 49 start cells on another net, counted with the scan inputs that
+the new registers take. About 1,530 nets have a pin on a new or changed cell.
+
+================= ========= ====================================================
+Figure            Bound     Derivation
+================= ========= ====================================================
+cells_added       400       264 cells of the patch, and repair cells for the
+                            new logic, at most one for every two patch cells
+cells_removed     23        the gates that the update removes. Unchanged start
+                            cells are don't-touch, and a removal by repair
+                            would also fail the frozen placement.
+cells_resized     56        7 gates that the update resizes and the 49 start
+                            cells with a pin on another net, which repair may
+                            size
+cells_moved       56        the same 56 cells, since every other start cell is
+                            locked whenever cells are legalized
+nets_rerouted     1,700     about 1,530 nets with a pin on a new or changed
+                            cell, and one net for each repair cell
+================= ========= ====================================================
+
 Verification plan
 -----------------
 
@@ -766,6 +925,15 @@ uses no DPI and writes no files. Its runs are:
 * ``rst_n`` asserted with ``valid`` held on every port
 * APB table changes under traffic
 * every error of the interface document's error table
+
+The bench of the functional ECO (``eco/bench.patch``) extends these runs for
+``ERR_SELECT``: keys with one and with several selects of N or more, a select
+write before and after the key's table read, a clear at the edges before, at
+and after an increment, saturation at 0xFFFF, a core reset in mid-traffic and
+an access in the first cycle after each reset ends, and a read and write of
+every other address, whose answers must not change. It runs at N = 24 and, on
+the patched copy, at 28 and 32, where no select can count. Run against the
+release 1.3 RTL with its plusarg, it reads 0x210 as unmapped.
 
 The bench models N = 24 by default, as the RTL does. It also runs at N = 28
 and 32 (``scripts/bench_sizes.sh``) with every container enabled, keyed and

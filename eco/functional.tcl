@@ -147,34 +147,65 @@ foreach inst $new_insts {
   set place($inst) [center $inst]
 }
 
-# each new register joins the ungated leaf of the nearest register of its clock, and that register's chain just
-# ahead of it, so that the new scan link stays within one leaf
+# Each new register joins the nearest ungated clk leaf, measured to the leaf's buffer, with at most four new
+# registers a leaf so that the leaf's slew stays near the tree's own. It is scanned just ahead of the nearest
+# register on that leaf, in that register's chain, so that the new scan link stays within one leaf.
+set leaves {}
+foreach net [$block getNets] {
+  set driver [driver_term $net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[$term isInputSignal] && [[$term getMTerm] getName] eq "CLK" && [is_register $inst] \
+      && ![info exists is_new($inst)]} {
+      lappend sinks $inst
+    }
+  }
+  if {[llength $sinks] > 0 && ![gated $net] && [clock_port $net] eq "clk"} {
+    lappend leaves [list $net [center [$driver getInst]] $sinks]
+  }
+}
+puts "functional: [llength $leaves] ungated clk leaves"
+
+set per_leaf_limit 4
 foreach inst $new_registers {
   lassign [center $inst] x y
+  set ranked {}
+  foreach leaf $leaves {
+    lassign [lindex $leaf 1] leaf_x leaf_y
+    lappend ranked [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $leaf]
+  }
+  set chosen ""
+  foreach entry [lsort -integer -index 0 $ranked] {
+    lassign $entry distance leaf
+    set name [[lindex $leaf 0] getName]
+    if {![info exists joined($name)] || $joined($name) < $per_leaf_limit} {
+      set chosen $leaf
+      break
+    }
+  }
+  lassign $chosen leaf_net - sinks
+  incr joined([$leaf_net getName])
   set best ""
-  foreach other [$block getInsts] {
-    if {[info exists is_new($other)] || ![is_register $other] || [$other findITerm SI] eq "NULL"} {
-      continue
-    }
-    set leaf [[$other findITerm CLK] getNet]
-    if {![info exists source($leaf)]} {
-      set source($leaf) [expr {[gated $leaf] ? "gated" : [clock_port $leaf]}]
-    }
-    if {$source($leaf) ne "clk" || [string match *stage1* [$other getName]]} {
+  foreach other $sinks {
+    if {[$other findITerm SI] eq "NULL" || [string match *stage1* [$other getName]]} {
       continue
     }
     lassign [center $other] other_x other_y
-    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
+    set gap [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best eq "" || $gap < $best_gap} {
       set best $other
-      set best_distance $distance
+      set best_gap $gap
     }
   }
   if {$best eq ""} {
-    error "functional: no register on an ungated clk leaf for [$inst getName]"
+    error "functional: leaf [$leaf_net getName] has no register to scan [$inst getName] ahead of"
   }
   set scan_input [$best findITerm SI]
-  foreach {pin net} [list CLK [[$best findITerm CLK] getNet] SE [[$best findITerm SE] getNet] SI [$scan_input getNet]] {
+  foreach {pin net} [list CLK $leaf_net SE [[$best findITerm SE] getNet] SI [$scan_input getNet]] {
     set term [$inst findITerm $pin]
     if {[$term getNet] ne "NULL"} {
       lappend touched_nets [[$term getNet] getName]
@@ -185,9 +216,8 @@ foreach inst $new_registers {
   }
   $scan_input disconnect
   $scan_input connect [[$inst findITerm QN] getNet]
-  set leaf [[$inst findITerm CLK] getNet]
-  puts [format "functional: %s on leaf %s, scanned ahead of %s, %.1f um away" [$inst getName] [$leaf getName] \
-    [$best getName] [ord::dbu_to_microns $best_distance]]
+  puts [format "functional: %s on leaf %s (buffer %.1f um away), scanned ahead of %s" [$inst getName] \
+    [$leaf_net getName] [ord::dbu_to_microns $distance] [$best getName]]
 }
 global_connect
 

@@ -29,11 +29,16 @@ while {[gets $channel name] >= 0} {
 }
 close $channel
 set start_cells {}
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start $name] && ![dict exists $free $name] && [[$inst getMaster] getType] eq "CORE"} {
     lappend start_cells $inst
     $inst setDoNotTouch 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
 }
 set kept_nets {}
@@ -80,6 +85,9 @@ puts "eco_route: $faults wiring faults"
 
 foreach inst $start_cells {
   $inst setDoNotTouch 0
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 foreach net $kept_nets {
   $net setDoNotTouch 0

@@ -65,7 +65,7 @@ $(ECO_BUILD)/eco_route/eco_route.odb: $(call stamp,$(ECO_BUILD)/functional/repai
 # final database, netlist, parasitics, GDS and views of the ECO, by the release's own stage rules
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) FINAL_FROM=eco_route/eco_route.odb
 
-.PHONY: eco eco-views eco-own-checks signoff-eco1
+.PHONY: eco eco-views
 
 eco: $(ECO_BUILD)/eco_route/eco_route.odb
 	$(ECO_MAKE) gds
@@ -73,26 +73,39 @@ eco: $(ECO_BUILD)/eco_route/eco_route.odb
 eco-views: eco
 	$(ECO_MAKE) views
 
-# own checks that apply to an incremental layout; the RC correlation and the stage margins belong to the stages
-# of the base flow, which the ECO does not run again
+# Own checks that apply to an incremental layout. The RC correlation and the stage margins are results of the
+# base flow's stages, which the ECO does not run again, so they are not measured here.
 SIGNOFF_ECO_OUT ?= build/signoff_$(notdir $(ECO_BUILD))
 ECO_CHECKS := CHECK_RUN=$(ECO_BUILD) PLACE_CHECK_DEF=$(BUILD)/place/place.def \
   FLOORPLAN_START_DEF=$(BUILD)/floorplan/floorplan.def SIGNOFF_REPORT=$(SIGNOFF_ECO_OUT)/report.json
+ECO_OWN_CHECKS := check-insertion check-outline check-slvt check-key-latency eco-scan-shift eco-xcheck \
+  eco-equivalence-rtl eco-equivalence-base eco-equivalence-bad eco-views-read-back eco-views-lef-equal
+
+.PHONY: eco-own-checks eco-scan-shift eco-views-read-back eco-views-lef-equal signoff-eco1
 
 eco-own-checks:
 	@status=0; \
-	for check in check-insertion check-outline check-slvt check-key-latency; do \
-	  $(MAKE) --no-print-directory $$check $(ECO_CHECKS) || status=1; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(ECO_CHECKS) || { echo "eco-own-checks: $$check FAILED"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory scan-shift BUILD=$(ECO_BUILD) SCAN_REPORT=$(ECO_BUILD)/functional/functional.log \
-	  VERIFY_DIR=build/verify_$(ECO) || status=1; \
-	$(MAKE) --no-print-directory eco-xcheck || status=1; \
-	exit $$status
+	test $$status -eq 0 && echo "eco-own-checks: every check passed"; exit $$status
 
-# the release 1.3 database rebuilt, the ECO on it, and the sign-off of the ECO's level
+eco-scan-shift:
+	$(MAKE) --no-print-directory scan-shift BUILD=$(ECO_BUILD) SCAN_REPORT=$(ECO_BUILD)/functional/functional.log \
+	  VERIFY_DIR=build/verify_$(ECO)
+
+eco-views-read-back: eco-views
+	$(MAKE) --no-print-directory check-views-lef check-views-timing VIEW_RUN=$(ECO_BUILD)
+
+# the ECO changes no port, pin or outline, so its abstract must equal release 1.3's, which is written again here
+eco-views-lef-equal: eco-views
+	$(MAKE) --no-print-directory $(BUILD)/views/$(TOP).lef
+	diff $(BUILD)/views/$(TOP).lef $(ECO_BUILD)/views/$(TOP).lef > $(ECO_BUILD)/views/lef.diff \
+	  || { head -20 $(ECO_BUILD)/views/lef.diff; echo "eco-views-lef-equal: the abstracts differ"; exit 1; }
+	@echo "eco-views-lef-equal: the ECO's abstract equals release 1.3's"
+
+# the release 1.3 database rebuilt, the ECO on it, the ECO level's sign-off and its own checks
 signoff-eco1:
-	rm -rf $(BUILD) $(ECO_BUILD)
-	$(MAKE) gds
 	$(MAKE) eco
 	@status=0; signoff run signoff/$(TOP)_$(ECO).toml -D build=$(ECO_BUILD) -D base=$(BUILD) --out $(SIGNOFF_ECO_OUT) \
 	  -j $(THREADS) $(SIGNOFF_ARGS) > $(ECO_BUILD)/signoff.log 2>&1 || status=$$?; \

@@ -83,18 +83,35 @@ mode = "func"
 [frozen]
 start = "$base/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  # new registers, each on the nearest ungated clk leaf
+  "u_config.u_counters.g_counter?4?.count?*", "u_key_unit.select_error_q*",
+  # gates of the old read and clear cones that the patched netlist leaves without loads
+  "_078854_", "_078857_", "_078858_", "_078859_", "_078860_", "_078861_", "_078862_", "_078865_", "_078866_",
+  "_078867_", "_078868_", "_078869_", "_079330_", "_079625_", "_082792_", "_082796_", "_082797_", "_085775_",
+  "_088397_", "_088403_", "_088407_", "_088408_", "_088416_",
+  # gates that the netlist update resizes for the new cones, moved to legal sites at their new width
+  "_079574_", "_079575_", "_079576_", "_079577_", "_079578_", "_079579_", "_079580_",
+]
+reason = "the functional change of ERR_SELECT: 17 new registers join the clock tree, the update of the netlist removes 23 gates that no longer have loads, and 7 gates that it resizes are legalized at their new width"
 
+# the ECO's own targets, derived from the patch as taken in (the plan, Functional ECO 1)
 [[goal]]
 figure = "cells_added"
+max = 400
 
 [[goal]]
 figure = "cells_removed"
+max = 23
 
 [[goal]]
 figure = "cells_resized"
+max = 56
 
 [[goal]]
 figure = "cells_moved"
+max = 56
 
 [[goal]]
 figure = "nets_rerouted"
+max = 1700
