@@ -804,3 +804,76 @@ the requirements and the changed plan. Its findings and the answers follow.
      - medium
      - See R4.
      - ``make hold-movement``.
+
+Functional ECO 1
+----------------
+
+The plan of the ``ERR_SELECT`` ECO (specification, Functional ECO 1) was given
+with the interface document and the requirements to a fresh reviewer, who
+worked the cases below through it. Each row has its fix in the plan, the
+interface document or the flow. The counting edge, the core reset cases, the
+counter's rules, the figures of the patch and the insertion budget were worked
+without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - Nothing proves that addresses other than 0x210 answer as before: the
+       equivalence check against release 1.3 leaves out the read and error
+       registers, which carry every answer. A decode of fewer bits would
+       answer 0x211 or 0xA10 as ``ERR_SELECT``.
+     - medium
+     - The decode compares all 12 address bits, as the plan now says. The
+       bench reads and writes every other address and checks each answer
+       against the model.
+     - The address sweep of the patched bench, and the equivalence of every
+       other register with release 1.3.
+   * - E2
+     - A new register put ahead of the first register of a leaf group makes
+       the link from the register before it cross leaves, which at FF is 30
+       to 40 ps short of hold without its buffers. The plan gave no chain
+       lengths.
+     - medium
+     - The new register takes the scan input net of the register it goes
+       ahead of, with its hold buffers, so the old link keeps them and the
+       new link lies within one leaf. The plan gives the chain lengths.
+     - Sign-off's shift-mode hold and ``make eco-scan-shift`` on the final
+       run.
+   * - E3
+     - The goal bounds and frozen exceptions counted only the netlist
+       update, not the start cells that repair may size or that
+       legalization may move, and the net bound left little for repair.
+     - medium
+     - The bounds are derived from the patch as taken in, with the 49 start
+       cells whose pins moved and one net for each repair cell. Unchanged
+       start cells are locked and don't-touch in both repairs.
+     - Frozen and goals of the final run.
+   * - E4
+     - The plan named no ``ERR_SELECT`` tests, and did not say that the
+       sizes 28 and 32 run on the patched copy.
+     - medium
+     - The verification plan lists the cases, and the size runs use the
+       patched copy.
+     - ``make eco-bench``, ``make eco-bench-sizes`` and ``make
+       eco-bench-base``.
+   * - E5
+     - The timing budget left out skew and OCV: with 85 ps of skew at SS
+       and 5% OCV about 710 ps remain, not 800, and the 150 um was a centre
+       distance, not the longest leg.
+     - low
+     - The budget is given for each of the three legs, with skew and OCV.
+     - Slacks of the three legs in the final run's record.
+   * - E6
+     - The interface stated the clear rule by cycle for the counters and by
+       edge for ``ERR_SELECT``, so a clear at t + 4 read as either 0 or 1.
+     - low
+     - Both rules are stated by edge: a clear at the edge of an increment
+       leaves zero, so a clear at t + 4 leaves 1 and at t + 5 leaves 0.
+     - Clear cases of the patched bench.

@@ -863,6 +863,52 @@ abstract            views of the run             15 passed
 timing models       views of the run             51 passed, at 0 ps and at the tree's slew
 =================== ============================ ===================================================
 
+Functional ECO stage
+--------------------
+
+Release 1.4 is functional ECO 1 (specification, Functional ECO 1) on the routed
+database of release 1.3. ``make eco`` takes it from that database to GDS, and
+``make signoff-eco1`` adds the sign-off of its own level and its own checks.
+The database of release 1.3 is made first by the release's flow, unchanged,
+and its final DEF must match ``eco/start.md5``. Each step keeps its database or
+netlist in ``build/genoa_phv_eco1`` and reruns only when its inputs' content
+changes.
+
+================== ================================ ==============================================
+Step               Output                           Work
+================== ================================ ==============================================
+``eco-src``        ``src/``                         copy of ``rtl/``, ``tb/`` and ``model/`` with
+                                                    ``eco/rtl.patch`` and ``eco/bench.patch``
+                                                    applied, and a ``design.json`` naming the copy
+``eco-synth``      ``synth/synth.v``                synthesis of the patched RTL with the release's
+                                                    script and constraints
+patched netlist    ``functional/patched.v``         the synthesized netlist with the routed scan
+                                                    flops and chains (``scripts/eco_scan_netlist.py``)
+``eco-functional`` ``functional/functional.odb``,   the router's netlist update, placement of the
+                   ``functional/repaired.odb``      new cells, clock leaves, scan links, global
+                                                    route, repair on global routes
+``eco-route``      ``eco_route/eco_route.odb``      detailed route of the changed nets, repair on
+                                                    extracted wires, fillers, routing again
+``eco``            ``final/``                       final database, DEF, netlist, parasitics and
+                                                    GDS by the release's own rules
+``eco-views``      ``views/``                       the hand-off views by the release's own rules
+================== ================================ ==============================================
+
+The functional step lists in ``functional/`` the cells that it adds, removes
+and resizes and the start cells with a pin on another net. Every other start
+cell, and every net that none of these cells touches, is don't-touch during
+both repairs and locked whenever cells are legalized, so repair changes only
+the new logic and the nets around it. The margins are the release's: 95 ps
+setup and 10 ps hold on global routes, 5 ps and 10 ps on extracted wires.
+
+The ECO level's own checks (``make eco-own-checks``) are the insertion delay,
+outline, SLVT share and key latency checks on the ECO layout, the scan shift
+through every chain with the new registers, the four-state run of the patched
+RTL, the three equivalence targets below, the read-back of the ECO's views and
+a comparison of its abstract with release 1.3's. The RC correlation and the
+stage margins are results of the base flow's stages, which the ECO does not
+run again, so they are not measured on the ECO layout.
+
 Equivalence of the functional ECO
 ---------------------------------
 

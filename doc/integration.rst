@@ -117,6 +117,26 @@ so the stages must go on answering keys and sending write-backs for the packets
 already keyed while the parser is held. A stage that waits for the key of the
 held packet before it sends an earlier write-back stops the block.
 
+Register map of release 1.4
+---------------------------
+
+Release 1.4 adds the counter ``ERR_SELECT`` at 0x210, which counts the keys
+that had a select of N or more and so carried a zero key slot (interface
+document, Registers). Nothing else in the register map, the ports or the
+timing budgets changes. Software that reads 0x210 must know the release: in
+release 1.3 the address is not in the table and is answered with
+``apb_pslverr`` high and read data zero, while in release 1.4 it reads the
+count in bits 15:0 without an error, and any write clears it. At the delivered
+size of 24 containers a select of 24 to 31 counts. A profile programmed only
+with selects below 24 never counts, so software can poll the counter after
+programming the tables to find a misprogrammed profile from the keys it has
+served.
+
+Release 1.4 is built as a functional ECO on the routed block of release 1.3,
+so its abstract is the same and its pins, outline and placement stay, apart
+from the cells of the change. Its timing models, netlist, parasitics and GDS
+are new and replace release 1.3's.
+
 Port timing
 -----------
 

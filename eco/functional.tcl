@@ -102,19 +102,12 @@ close $channel
 # the patched netlist, with the routed design's scan flops and chains in it
 take_netlist $::env(ECO_NETLIST) $top
 
-# new cells take the synthesized names, which the update writes with escaped brackets
 set new_insts {}
 set new_registers {}
 set resized {}
 set after {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] && [string first "\\" $name] >= 0} {
-    set name [string map {"\\" ""} $name]
-    if {![$inst rename $name]} {
-      error "functional: [$inst getName] cannot take the name $name"
-    }
-  }
   dict set after $name 1
   if {![dict exists $before $name]} {
     lappend new_insts $inst

@@ -85,7 +85,22 @@ start = "$base/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   # new registers, each on the nearest ungated clk leaf
-  "u_config.u_counters.g_counter?4?.count?*", "u_key_unit.select_error_q*",
+  "u_config.u_counters.g_counter[4].count[0]$_SDFFE_PP0P_",
+  "u_config.u_counters.g_counter[4].count[1]$_SDFFE_PP0P_",
+  "u_config.u_counters.g_counter[4].count[2]$_SDFFE_PP0P_",
+  "u_config.u_counters.g_counter[4].count[3]$_SDFFE_PP0P_",
+  "u_config.u_counters.g_counter[4].count[4]$_SDFFE_PP0P_",
+  "u_config.u_counters.g_counter[4].count[5]$_SDFFE_PP0P_",
+  "u_config.u_counters.g_counter[4].count[6]$_SDFFE_PP0P_",
+  "u_config.u_counters.g_counter[4].count[7]$_SDFFE_PP0P_",
+  "u_config.u_counters.g_counter[4].count[8]$_SDFFE_PP0P_",
+  "u_config.u_counters.g_counter[4].count[9]$_SDFFE_PP0P_",
+  "u_config.u_counters.g_counter[4].count[10]$_SDFFE_PP0P_",
+  "u_config.u_counters.g_counter[4].count[11]$_SDFFE_PP0P_",
+  "u_config.u_counters.g_counter[4].count[12]$_SDFFE_PP0P_",
+  "u_config.u_counters.g_counter[4].count[13]$_SDFFE_PP0P_",
+  "u_config.u_counters.g_counter[4].count[14]$_SDFFE_PP0P_",
+  "u_config.u_counters.g_counter[4].count[15]$_SDFFE_PP0P_", "u_key_unit.select_error_q$_SDFF_PP0_",
   # gates of the old read and clear cones that the patched netlist leaves without loads
   "_078854_", "_078857_", "_078858_", "_078859_", "_078860_", "_078861_", "_078862_", "_078865_", "_078866_",
   "_078867_", "_078868_", "_078869_", "_079330_", "_079625_", "_082792_", "_082796_", "_082797_", "_085775_",
