@@ -1,18 +1,24 @@
 #!/usr/bin/env bash
 # Builds the testbench in Verilator and runs every entry of tb/runs.txt (or the runs given).
-# usage: scripts/bench.sh [-n CONTAINERS] [-r RTL_DIR] [-o BUILD_DIR] [-p PERIOD_NS] ["+test=NAME ..."]...
+# usage: scripts/bench.sh [-n CONTAINERS] [-r RTL_DIR] [-t TB_DIR] [-o BUILD_DIR] [-p PERIOD_NS] [-a PLUSARGS]
+#          ["+test=NAME ..."]...
 set -euo pipefail
 
 containers=24
 rtl_dir=rtl
+tb_dir=tb
 build_dir=build/tb/verilator
 period_ns=0.943
-while getopts "n:r:o:p:" option; do
+# plusargs added to every run
+extra=
+while getopts "n:r:t:o:p:a:" option; do
   case $option in
     n) containers=$OPTARG ;;
     r) rtl_dir=$OPTARG ;;
+    t) tb_dir=$OPTARG ;;
     o) build_dir=$OPTARG ;;
     p) period_ns=$OPTARG ;;
+    a) extra=$OPTARG ;;
     *) exit 2 ;;
   esac
 done
@@ -20,12 +26,12 @@ shift $((OPTIND - 1))
 
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  mapfile -t runs < tb/runs.txt
+  mapfile -t runs < "$tb_dir/runs.txt"
 fi
 
 shopt -s nullglob
 sources=("$rtl_dir"/*.sv models/fakeregfile_128x64.sv models/fakeram7_64x256.sv models/cells/ICGx1_ASAP7_75t_R.sv
-         tb/genoa_phv_tb_pkg.sv tb/genoa_phv_tb.sv)
+         "$tb_dir/genoa_phv_tb_pkg.sv" "$tb_dir/genoa_phv_tb.sv")
 if [ ! -f "$rtl_dir/genoa_phv.sv" ]; then
   echo "bench: no $rtl_dir/genoa_phv.sv" >&2
   exit 1
@@ -43,7 +49,7 @@ for run in "${runs[@]}"; do
   log="$build_dir/${name//[^A-Za-z0-9_=,.-]/_}.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$build_dir/obj/genoa_phv_tb" $run +containers="$containers" +period_ns="$period_ns" > "$log" 2>&1 || true
+  "$build_dir/obj/genoa_phv_tb" $run $extra +containers="$containers" +period_ns="$period_ns" > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | tail -1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then

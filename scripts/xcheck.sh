@@ -1,16 +1,18 @@
 #!/usr/bin/env bash
 # Four-state run of the testbench on the RTL, in which no control output may be unknown after reset.
-# usage: SIM_RUN="COMMAND" scripts/xcheck.sh [-r RTL_DIR] [-o OUT_DIR] [-d]
+# usage: SIM_RUN="COMMAND" scripts/xcheck.sh [-r RTL_DIR] [-t TB_DIR] [-o OUT_DIR] [-d]
 set -euo pipefail
 
 rtl_dir=rtl
+tb_dir=tb
 out_dir=build/verify/xcheck
 drop_reset=0
 min_clk_edges=500
 min_pclk_edges=50
-while getopts "r:o:d" option; do
+while getopts "r:t:o:d" option; do
   case $option in
     r) rtl_dir=$OPTARG ;;
+    t) tb_dir=$OPTARG ;;
     o) out_dir=$OPTARG ;;
     # a copy of the RTL whose parser ready register has lost its reset
     d) drop_reset=1 ;;
@@ -52,7 +54,7 @@ if [ ! -f "$rtl_dir/genoa_phv.sv" ]; then
   exit 1
 fi
 printf '%s\n' "$rtl_dir"/*.sv models/fakeregfile_128x64.sv models/fakeram7_64x256.sv \
-  models/cells/ICGx1_ASAP7_75t_R.sv tb/genoa_phv_tb_pkg.sv tb/genoa_phv_tb.sv > "$out_dir/files.f"
+  models/cells/ICGx1_ASAP7_75t_R.sv "$tb_dir/genoa_phv_tb_pkg.sv" "$tb_dir/genoa_phv_tb.sv" > "$out_dir/files.f"
 
 log=$out_dir/xcheck.log
 status=0
