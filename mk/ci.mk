@@ -1,11 +1,12 @@
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco1.toml
 CI_OUT := build/signoff_ci
 CI_CHECKS := lock,design,bench,coverage,mutants
 PLACED_DEF = $(BUILD)/gpl/gpl.def
 FLOORPLAN_DEF = $(BUILD)/floorplan/floorplan.def
 
-CI_STEPS := ci-function ci-gpl ci-placed ci-equivalence ci-early ci-floorplan check-floorplan-bad check-views-lef-bad \
-  check-views-timing-bad check-views-ports-bad check-views-slew-bad
+CI_STEPS := ci-function ci-eco-function ci-gpl ci-placed ci-equivalence ci-early ci-floorplan check-floorplan-bad \
+  check-views-lef-bad check-views-timing-bad check-views-ports-bad check-views-slew-bad
 
 .PHONY: ci $(CI_STEPS) check-placed-bad
 
@@ -24,6 +25,11 @@ ci:
 # design.json, the lock and the testbench
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(CI_OUT)/function -j $(THREADS)
+
+# the same checks on the ECO's patched RTL and testbench
+ci-eco-function:
+	$(MAKE) --no-print-directory eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(ECO_BUILD) --only $(CI_CHECKS) --out $(CI_OUT)/eco1_function -j $(THREADS)
 
 # the flow through global placement
 ci-gpl: gpl
