@@ -54,7 +54,9 @@ E + 3           the logic takes its reset, and ``dp_valid`` and ``key_valid``
 E + 3 to R + 2  the logic is in reset
 R + 2           the ``ready`` registers load again
 R + 3           the logic runs, and a ``ready`` may be high at this edge, so a
-                transfer can be taken there
+                transfer can be taken there. ``key_req_ready`` is high only
+                for a packet that waits after the reset, also when the pulse
+                is seen at one edge alone (R = E + 1)
 =============== ===============================================================
 
 A deparse beat offered at edge E + 3 is taken if ``dp_ready`` is high at that
@@ -301,7 +303,8 @@ outcome.
 
 The answer is fixed at the edge at which the ``clk`` logic sees the request. A
 read of a counter that the ``clk`` logic sees at edge S returns the count as it
-stands after edge S, and a write clears the counter at edge S + 1. A
+stood before edge S, so an increment at S is not in it, and a write clears the
+counter at edge S. A
 core reset that comes later, while the answer crosses to ``pclk``, changes
 neither ``apb_prdata`` nor ``apb_pslverr``, so a read served before the reset
 returns the value that the register held before it.

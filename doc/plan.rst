@@ -756,7 +756,9 @@ Module            Change
                   ``select_q`` is N or more, compared on six bits so that
                   nothing is flagged at N = 32. ``select_error_q``, cleared by
                   the core reset, takes ``stage3_q`` and ``select_over`` and is
-                  the event, high in the cycle before ``key_valid``.
+                  the event, high in the cycle before ``key_valid``. The
+                  request port's ``ready_q`` also stays low while ``reset`` is
+                  high (below).
 ``genoa_phv``     The event is wired from the key unit to the configuration.
 ``phv_config``    Decode of 0x210 on all 12 address bits
                   (``select_counter_hit``), its clear on any write, its read
@@ -773,9 +775,22 @@ flag is therefore sampled in stage 3, and the event register is high in stage
 key's data and its count come from the same ``select_q``, which gives the
 outcome that the interface document states for a select write meeting a key.
 
+The ECO's testbench found a fault of release 1.3 that the change must not
+carry on. After a ``rst_n`` pulse seen at one edge alone (R = E + 1), the
+ready registers load at R + 2 = E + 3, the edge at which the logic takes its
+reset, from the state before it. With a packet waiting for its key,
+``key_req_ready`` then rose although no packet waited after the reset, and a
+request taken at E + 4 sent keys that nobody asked for. The key unit's ready
+register therefore also takes ``reset``. After a longer pulse it loads at
+R + 2 from the reset state, in which no packet waits, so the change shows only
+after a pulse seen at one edge. The parser's and the write-back's ready
+registers load from free room, which the reset only adds to, and keep their
+logic.
+
 The registers of the patch are listed in ``eco/compare_points.txt``. The 17
-new ones are the counter's 16 bits and the event register. The 17 changed ones
-are ``acknowledge_rdata[15:0]`` and ``acknowledge_error``. Bits 31 to 16 of
+new ones are the counter's 16 bits and the event register. The 18 changed ones
+are ``acknowledge_rdata[15:0]``, ``acknowledge_error`` and the key unit's
+``ready_q``. Bits 31 to 16 of
 the read register keep their function, since 0x210 read zero before the change
 and reads zero in those bits after it. Every other register keeps its next
 state, which the equivalence check against release 1.3 proves.

@@ -32,3 +32,4 @@ u_config.acknowledge_rdata[13]
 u_config.acknowledge_rdata[14]
 u_config.acknowledge_rdata[15]
 u_config.acknowledge_error
+u_key_unit.ready_q

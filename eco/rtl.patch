@@ -123,16 +123,26 @@ diff -ruN a/rtl/phv_key_unit.sv b/rtl/phv_key_unit.sv
  );
  
    localparam int WORD_CONTAINERS = NUM_CONTAINERS / 2;
-@@ -52,6 +53,8 @@
+@@ -52,13 +53,16 @@
    logic                              gather_clk;
    logic                              partial_clk;
    logic                              key_clk;
 +  logic                              select_over;
 +  logic                              select_error_q;
  
-   // request port
+-  // request port
++  // request port; ready also stays low while the logic takes its reset, because after a reset seen at one edge
++  // alone that edge is the first without reset_ahead, and queue_waiting still shows the packets of before it
    always_ff @(posedge clk) begin
-@@ -114,6 +117,27 @@
+     if (reset_ahead) begin
+       ready_q <= 1'b0;
+     end else begin
+-      ready_q <= !ready_q && queue_waiting;
++      ready_q <= !ready_q && queue_waiting && !reset;
+     end
+   end
+ 
+@@ -114,6 +118,27 @@
      end
    end
  
