@@ -851,9 +851,10 @@ without a fault.
        update, not the start cells that repair may size or that
        legalization may move, and the net bound left little for repair.
      - medium
-     - The bounds are derived from the patch as taken in, with the 49 start
+     - The bounds are derived from the patch as taken in, with the 27 start
        cells whose pins moved and one net for each repair cell. Unchanged
-       start cells are locked and don't-touch in both repairs.
+       start cells are locked and don't-touch in both repairs, and the
+       functional stage reports every start cell that a step moves.
      - Frozen and goals of the final run.
    * - E4
      - The plan named no ``ERR_SELECT`` tests, and did not say that the

@@ -828,13 +828,13 @@ Size of the patch
 ~~~~~~~~~~~~~~~~~
 
 Synthesis of the patched RTL with the release's script and constraints gives
-55,614 cells and 13,501 registers, against 54,791 and 13,484 for release 1.3.
-The 823 extra cells are mostly the same logic regrouped: resynthesis
-rearranges the table read mux, whose cones end at the changed read register.
-What the patch adds to the routed design is therefore set by the way it is
-taken in, below. Taken in by the router's netlist update, it is 247 gates and
-17 registers added, 23 gates removed, 7 gates resized and 45 start cells with
-a pin on another net.
+54,979 cells and 13,501 registers, against 54,791 and 13,484 for release 1.3.
+The 188 extra cells are the new logic and a regrouping of logic that keeps its
+function, since synthesis places the whole design again. What the patch adds to
+the routed design is therefore set by the way it is taken in, below. Taken in
+by the router's netlist update, it is 153 gates and 17 registers added, one
+gate removed, none resized, and 27 start cells with a pin on another net,
+counted with the scan inputs that the new registers take.
 
 Taking the patch in
 ~~~~~~~~~~~~~~~~~~~
@@ -847,12 +847,15 @@ Taking the patch in
 #. The router's netlist update takes this netlist into the routed database
    (``tools/pnr.tcl``). Registers, macros and ports pair by name, since gate
    and net names differ between the two netlists. A proof shows which routed
-   nets already carry the new netlist's signals (6,800 of them), only the rest
-   of the changed registers' fan-in cones comes in, and the gates that nothing
-   reads any more are removed. A first version copied the cones whole, taking
-   only SAT-proved equal nets from the routed netlist. It added 536 cells and
-   removed 407, because the table read mux was regrouped, and was dropped
-   (``runs/eco1_trials.rst``).
+   nets already carry the new netlist's signals (7,560 of them), only the rest
+   of the changed registers' fan-in cones comes in (58 gates of the new
+   netlist, 17 signals mended by a few gates), and the gates that nothing
+   reads any more are removed. A register whose synthesized name gained
+   another suffix (``ready_q``, now with a synchronous clear) keeps its routed
+   instance. A first version copied the cones whole, taking only SAT-proved
+   equal nets from the routed netlist. On the first patch, which held the
+   counter alone, it added 536 cells and removed 407, because the table read
+   mux had been regrouped, and was dropped (``runs/eco1_trials.rst``).
 #. The fillers are removed. New cells stand where the update put them, near
    their connections, and are legalized with every unchanged start cell locked.
 #. Each new register joins the nearest ungated ``clk`` leaf, measured to the
@@ -864,8 +867,8 @@ Taking the patch in
    leaf, in that register's chain. It takes that register's scan input net,
    with whatever hold buffers are on it, so the link from the register before
    keeps its buffers, and the new link into the register lies within one leaf.
-   Chains 5, 6 and 7 grow to 898, 898 and 900 flops, and the others keep 893
-   (chain 15, on ``pclk``, 81).
+   Chains 5, 6, 7 and 8 grow to 897, 894, 901 and 897 flops, and the others
+   keep 893 (chain 15, on ``pclk``, 81).
 #. The touched nets are routed globally, and setup and hold are repaired on
    the global routes with the release's margins of that stage (95 ps and
    10 ps). Start cells and nets that the patch left alone are marked
@@ -883,29 +886,27 @@ allowances and the specification's limits of the ECO level. Its ``[frozen]``
 table starts from release 1.3's final DEF and keeps the ports, pins, pin
 order, outline, placement and clock tree. Release 1.3 has no spare cells, so
 the change is made in every layer, and neither the logic nor the base layers
-are kept. The exceptions are the new registers (clock tree), the gates that
-the update removes and the start cells that it resizes and that legalization
-moves (placement).
+are kept. The exceptions are the new registers (clock tree) and the gate that
+the update removes (placement).
 
 The goals on the ECO's own figures are derived from the patch as taken in,
-before the final run. The update adds 264 cells, removes 23, resizes 7 and
-puts a pin of 49 start cells on another net, counted with the scan inputs that
-the new registers take. About 1,530 nets have a pin on a new or changed cell.
+before the final run. The update adds 170 cells, removes one, resizes none and
+puts a pin of 27 start cells on another net. About 1,190 nets have a pin on a
+new or changed cell.
 
 ================= ========= ====================================================
 Figure            Bound     Derivation
 ================= ========= ====================================================
-cells_added       400       264 cells of the patch, and repair cells for the
+cells_added       260       170 cells of the patch, and repair cells for the
                             new logic, at most one for every two patch cells
-cells_removed     23        the gates that the update removes. Unchanged start
+cells_removed     1         the gate that the update removes. Unchanged start
                             cells are don't-touch, and a removal by repair
                             would also fail the frozen placement.
-cells_resized     56        7 gates that the update resizes and the 49 start
-                            cells with a pin on another net, which repair may
-                            size
-cells_moved       56        the same 56 cells, since every other start cell is
+cells_resized     27        the 27 start cells with a pin on another net,
+                            which repair may size
+cells_moved       27        the same 27 cells, since every other start cell is
                             locked whenever cells are legalized
-nets_rerouted     1,700     about 1,530 nets with a pin on a new or changed
+nets_rerouted     1,300     about 1,190 nets with a pin on a new or changed
                             cell, and one net for each repair cell
 ================= ========= ====================================================
 

@@ -90,9 +90,24 @@ proc connections {inst} {
 
 set before {}
 set wiring {}
+set origin {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
   dict set wiring [$inst getName] [connections $inst]
+  dict set origin [$inst getName] [$inst getLocation]
+}
+
+# start cells away from their place, reported after each step that may move cells
+proc report_moved {step} {
+  global block origin
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $origin $name] && [dict get $origin $name] ne [$inst getLocation]} {
+      lappend moved $name
+    }
+  }
+  puts "functional: [llength $moved] start cells moved after $step[expr {[llength $moved] ? ": [lrange $moved 0 9]" : ""}]"
 }
 
 set channel [open $reports/start.txt w]
@@ -101,6 +116,7 @@ close $channel
 
 # the patched netlist, with the routed design's scan flops and chains in it
 take_netlist $::env(ECO_NETLIST) $top
+report_moved "the netlist update"
 
 set new_insts {}
 set new_registers {}
@@ -241,6 +257,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+report_moved "legalization"
 set moved 0
 foreach inst $new_insts {
   lassign $place($inst) x y
@@ -355,6 +372,7 @@ repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin)
 scan_enable_held
 repair_timing -setup -setup_margin $route(setup_margin)
 repair_timing -hold -hold_margin $route(hold_margin)
+report_moved "repair"
 set locked {}
 foreach inst $kept {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -366,6 +384,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+report_moved "the repair's legalization"
 check_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 estimate_parasitics -global_routing

@@ -25,7 +25,10 @@ $(ECO_SRC)/design.json: $(call stamp,$(ECO_SOURCES))
 # synthesis of the patched RTL, with the release's script and constraints
 eco-synth: $(ECO_BUILD)/synth/synth.v
 
-$(ECO_BUILD)/synth/synth.v: $(call stamp,$(ECO_SRC)/design.json $(SDC_FUNC) $(SYNTH_SCRIPT)) $(KIT_INPUTS)
+# the patched files are made with the copy's design.json
+$(ECO_RTL): $(ECO_SRC)/design.json ;
+
+$(ECO_BUILD)/synth/synth.v: $(call stamp,$(ECO_RTL) $(SDC_FUNC) $(SYNTH_SCRIPT)) $(KIT_INPUTS)
 	@mkdir -p $(@D)
 	BUILD=$(ECO_BUILD) $(SYNTH_RUN) $(ECO_RTL) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	@grep -E '^(cells|area|slvt|registers|worst)' $(@D)/summary.txt

@@ -184,8 +184,10 @@ def main():
     if not listed <= set(patched.registers):
         raise SystemExit(f"eco_scan_netlist: listed registers missing: {sorted(listed - set(patched.registers))[:5]}")
 
-    # each register's scan input: the patched output of its routed predecessor, or a new register's placeholder
+    # each register's scan input: the patched output of its routed predecessor, or a new register's placeholder;
+    # a register keeps its routed instance name where synthesis gave it another suffix
     edits = {}
+    renamed = {}
     for register, instance in patched.registers.items():
         if register in routed.registers:
             routed_instance = routed.registers[register]
@@ -195,6 +197,10 @@ def main():
             else:
                 scan_input = source[1]
             edits[instance] = (routed.masters[routed_instance], scan_input)
+            if routed_instance != instance:
+                if routed_instance in patched.masters:
+                    raise SystemExit(f"eco_scan_netlist: {routed_instance} names another instance of the patched netlist")
+                renamed[instance] = routed_instance
         else:
             master = patched.masters[instance]
             if master not in twins:
@@ -217,6 +223,8 @@ def main():
         if name in edits:
             twin, scan_input = edits[name]
             counts["registers"] += 1
+            if name in renamed:
+                written_name = "\\" + renamed[name] + " "
             return (f"\n  {twin} {written_name}({body},\n    .SE({args.scan_enable}),\n"
                     f"    .SI({written(scan_input, patched.inputs)})\n  );")
         port = re.search(r"\.Y\((scan_out\[\d+\])\)", body)
@@ -235,7 +243,9 @@ def main():
     with open(args.out, "w") as out:
         out.write(text)
     print(f"eco_scan_netlist: {len(edits)} registers as scan flops, {len(added)} of them new, "
-          f"{args.chains} chain ends joined")
+          f"{args.chains} chain ends joined, {len(renamed)} renamed to their routed instance")
+    for instance, name in sorted(renamed.items()):
+        print(f"eco_scan_netlist: {instance} takes the routed name {name}")
     return 0
 
 

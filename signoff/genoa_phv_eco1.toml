@@ -101,32 +101,28 @@ except = [
   "u_config.u_counters.g_counter[4].count[13]$_SDFFE_PP0P_",
   "u_config.u_counters.g_counter[4].count[14]$_SDFFE_PP0P_",
   "u_config.u_counters.g_counter[4].count[15]$_SDFFE_PP0P_", "u_key_unit.select_error_q$_SDFF_PP0_",
-  # gates of the old read and clear cones that the patched netlist leaves without loads
-  "_078854_", "_078857_", "_078858_", "_078859_", "_078860_", "_078861_", "_078862_", "_078865_", "_078866_",
-  "_078867_", "_078868_", "_078869_", "_079330_", "_079625_", "_082792_", "_082796_", "_082797_", "_085775_",
-  "_088397_", "_088403_", "_088407_", "_088408_", "_088416_",
-  # gates that the netlist update resizes for the new cones, moved to legal sites at their new width
-  "_079574_", "_079575_", "_079576_", "_079577_", "_079578_", "_079579_", "_079580_",
+  # gate of the old read cone that the patched netlist leaves without loads
+  "_068082_",
 ]
-reason = "the functional change of ERR_SELECT: 17 new registers join the clock tree, the update of the netlist removes 23 gates that no longer have loads, and 7 gates that it resizes are legalized at their new width"
+reason = "the functional change of ERR_SELECT: 17 new registers join the clock tree, and the update of the netlist removes one gate of the old read cone that no longer has loads"
 
 # the ECO's own targets, derived from the patch as taken in (the plan, Functional ECO 1)
 [[goal]]
 figure = "cells_added"
-max = 400
+max = 260
 
 [[goal]]
 figure = "cells_removed"
-max = 23
+max = 1
 
 [[goal]]
 figure = "cells_resized"
-max = 56
+max = 27
 
 [[goal]]
 figure = "cells_moved"
-max = 56
+max = 27
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1700
+max = 1300
