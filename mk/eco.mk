@@ -121,3 +121,13 @@ BASE_NETLIST ?= $(BUILD)/final/$(TOP).v
 ECO_POINTS ?= eco/compare_points.txt
 ECO_BAD_REGISTER := u_config.u_counters.g_counter[3].count[0]
 ECO_BAD_SOURCE := u_config.u_counters.g_counter[2].count[5]
+
+# pictures of the change: the die, and the area of the new and rewired cells
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/final/eco_cells.png
+
+$(ECO_BUILD)/final/eco_cells.png: $(ECO_BUILD)/final/final.def eco/picture.tcl $(ECO_BUILD)/functional/repaired.odb
+	DEF=$< PICTURE=$@ ZOOM_PICTURE=$(@:.png=_zoom.png) START_LIST=$(ECO_BUILD)/functional/start.txt \
+	  REWIRED_LIST=$(ECO_BUILD)/functional/rewired.txt $(UNITS_PICTURE_RUN) eco/picture.tcl > $(@:.png=.picture.log) 2>&1 \
+	  && test -s $@ || { tail -20 $(@:.png=.picture.log); exit 1; }
+	@grep -E '^eco_picture:' $(@:.png=.picture.log)

@@ -18,6 +18,9 @@ Trial                 Cells   Cells    Setup   Hold FF Clock-pin Start cells Com
 ``eco1_grt_repair``   649     23       +102.2  +10.8   56.6      cells       uncommitted
 ``eco1_kept_nets``    338     23       +99.3   +10.8   58.9 (GR) cells, nets 36703d5
 ``eco1_leaf_limit``   339     23       +99.3   +10.8   53.4      cells, nets 9538114
+``eco1_names``        339     23       +99.3   +10.8   53.4      cells, nets 1f2749f
+``eco1_ready_fix``    see     1        +96.1   +10.8   see below cells, nets 8df1ba9
+                      below
 ===================== ======= ======== ======= ======= ========= =========== ===========
 
 Copy of the cones
@@ -73,3 +76,38 @@ of a gate of ``u_config.u_counters.g_counter[3].count[0]`` moved, failed at
 that register in 27 s. Sign-off's frozen check found three start cells moved
 by the routed repair's legalization, which did not lock the start cells; it
 now does.
+
+Register names
+--------------
+
+The database keeps escaped brackets in its register names
+(``u_config.acknowledge_rdata\[0\]$_DFFE_PP_``). ``eco1_leaf_limit`` gave the
+update's new registers the names without them, and the DEF then read their
+brackets as bus bits: sign-off's extraction found 54 nets with partial
+parasitics, every one on a new register's pin. ``eco1_names`` keeps the
+update's names and passed ``parasitics`` in a trial sign-off without the
+function checks (``/var/cache`` folder ``so_trialG``, not kept). Its frozen
+check still found three start cells moved by the functional stage, and the
+stage now reports the start cells that each step moves.
+
+Key ready fault
+---------------
+
+The ECO's testbench found that the key request port's ready register loads,
+after a reset seen at one edge alone, from the state before the reset
+(``runs/eco1_function.rst``). ``eco1_ready_fix`` carries the RTL patch with
+the fix, and with it resynthesized the table read mux came out grouped as in
+release 1.3: the update proved 7,560 nets equal and added 153 gates and 17
+registers, removing one gate, resizing none and moving no start cell. Its
+counter path needed no repair beyond the setup margin of global route::
+
+  functional: func_SS   setup     28.1 ps  tns        0.0 ps  hold     29.9 ps
+  functional_repaired: func_SS   setup     90.0 ps  tns        0.0 ps  hold     29.9 ps
+  final: func_SS   setup     96.1 ps  tns        0.0 ps  hold     30.1 ps
+
+The ECO synthesis had depended on the copy's ``design.json`` alone, so the
+first attempt of this trial took the earlier netlist; it now depends on the
+patched RTL files. The resynthesis also renamed the ready register's suffix
+(``ready_q$_SDFF_PP0_`` for ``ready_q$_DFF_P_``), so that the update took it
+for a new register and removed the old one; the scan netlist now gives such a
+register its routed instance name.
