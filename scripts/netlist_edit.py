@@ -277,12 +277,36 @@ def cut_points(arguments):
         print(f"netlist_edit: taken out {register}")
 
 
+REGISTER_INSTANCE = re.compile(r"^\s*(?:SDFH|DFFHQN?)\w*\s+\\(\S+?)(\$_[A-Z0-9_]+_) ", re.M)
+
+
 def remove_outputs(arguments):
     netlist = Netlist(arguments.netlist)
     for port in arguments.remove_output:
         netlist.remove_output(port)
     netlist.write(arguments.out)
     print(f"netlist_edit: {len(arguments.remove_output)} outputs removed from {arguments.netlist}")
+    if not arguments.names_of:
+        return
+
+    # a register takes the instance name that the other netlist gives it, where only the suffix differs
+    names = {}
+    for register, suffix in REGISTER_INSTANCE.findall(Path(arguments.names_of).read_text()):
+        if register in names:
+            fail(f"{arguments.names_of}: register {register} has two instances")
+        names[register] = register + suffix
+    text = Path(arguments.out).read_text()
+    renamed = 0
+    for register, suffix in REGISTER_INSTANCE.findall(text):
+        if register in names and names[register] != register + suffix:
+            old = f"\\{register}{suffix} "
+            if text.count(old) != 1:
+                fail(f"{arguments.out}: {register}{suffix} appears {text.count(old)} times")
+            text = text.replace(old, f"\\{names[register]} ")
+            print(f"netlist_edit: {register}{suffix} takes the name {names[register]}")
+            renamed += 1
+    Path(arguments.out).write_text(text)
+    print(f"netlist_edit: {renamed} registers take the instance names of {arguments.names_of}")
 
 
 def move_input(arguments):
@@ -328,6 +352,7 @@ def main():
     remove.add_argument("netlist")
     remove.add_argument("--remove-output", action="append", required=True)
     remove.add_argument("--out", required=True)
+    remove.add_argument("--names-of", help="netlist whose register instance names the copy takes")
     remove.set_defaults(run=remove_outputs)
 
     move = commands.add_parser("move-input", help="change the function of one register")
