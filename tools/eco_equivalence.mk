@@ -8,20 +8,36 @@ eq_common = "verilog_design1_top: '$(TOP)'" "verilog_design2_top: '$(TOP)'" "lib
 
 .PHONY: eco-equivalence-rtl eco-equivalence-base eco-equivalence-bad
 
+# In two proofs, because the ECO netlist keeps release 1.3's structure, which the patched synthesis's hints do not
+# follow: with them a single proof against the RTL ended undecided. The ECO netlist is proved equal to the patched
+# synthesized netlist register by register, and that netlist equal to the patched RTL with its own hints.
 eco-equivalence-rtl: eco-synth
 	@test -f $(ECO_NETLIST) || { echo "eco-equivalence-rtl: no netlist $(ECO_NETLIST)"; exit 1; }
 	@test -n "$(EQ_LIBS)" || { echo "eco-equivalence-rtl: no libraries, run make kit"; exit 1; }
-	rm -rf $(ECO_EQ_DIR)/rtl && mkdir -p $(ECO_EQ_DIR)/rtl/in
+	rm -rf $(ECO_EQ_DIR)/rtl && mkdir -p $(ECO_EQ_DIR)/rtl/synth/in $(ECO_EQ_DIR)/rtl/ref/in
 	@date +%s > $(ECO_EQ_DIR)/rtl/start
+	python3 scripts/netlist_edit.py remove-output $(ECO_NETLIST) --remove-output scan_out \
+	  --out $(ECO_EQ_DIR)/rtl/synth/in/net.v
+	python3 scripts/netlist_edit.py remove-output $(ECO_BUILD)/synth/synth.v --remove-output scan_out \
+	  --names-of $(ECO_NETLIST) --out $(ECO_EQ_DIR)/rtl/synth/in/synth.v
+	printf '%s\n' "input_paths: ['in/synth.v', 'in/net.v']" $(eq_common) "registers: paired" > $(ECO_EQ_DIR)/rtl/synth/job.yaml
+	cd "$$(realpath $(ECO_EQ_DIR)/rtl/synth)" && eqcheck --config job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	@grep -h 'Verdict' $(ECO_EQ_DIR)/rtl/synth/run.log | sed 's/.*\] //'
+	@python3 -c 'import json, sys; registers = json.load(open(sys.argv[1]))["registers"]; \
+	  print("registers: {} paired, {} and {} without partner, {} clones".format(registers["paired"], \
+	    *registers["unpaired"], registers["clones"])); \
+	  sys.exit(registers["unpaired"] != [0, 0] or registers["clones"] != 0)' $(ECO_EQ_DIR)/rtl/synth/report.json \
+	  || { echo "eco-equivalence-rtl: the registers are not paired one to one"; exit 1; }
 	gatesyn ref --top $(TOP) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out \
-	  -o $(ECO_EQ_DIR)/rtl/in/ref.v $(ECO_RTL) > $(ECO_EQ_DIR)/rtl/ref.log 2>&1 || { tail -20 $(ECO_EQ_DIR)/rtl/ref.log; exit 1; }
-	python3 scripts/netlist_edit.py remove-output $(ECO_NETLIST) --remove-output scan_out --out $(ECO_EQ_DIR)/rtl/in/net.v
-	cp -r $(ECO_BUILD)/synth/stages $(ECO_EQ_DIR)/rtl/in/stages
+	  -o $(ECO_EQ_DIR)/rtl/ref/in/ref.v $(ECO_RTL) > $(ECO_EQ_DIR)/rtl/ref/ref.log 2>&1 || { tail -20 $(ECO_EQ_DIR)/rtl/ref/ref.log; exit 1; }
+	python3 scripts/netlist_edit.py remove-output $(ECO_BUILD)/synth/synth.v --remove-output scan_out \
+	  --out $(ECO_EQ_DIR)/rtl/ref/in/net.v
+	cp -r $(ECO_BUILD)/synth/stages $(ECO_EQ_DIR)/rtl/ref/in/stages
 	printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" $(eq_common) \
-	  "mode: replace" "golden_x: free" "coarse_cells: true" "hints: ['in/stages']" > $(ECO_EQ_DIR)/rtl/job.yaml
-	cd "$$(realpath $(ECO_EQ_DIR)/rtl)" && eqcheck --config job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
-	@grep -h 'Verdict' $(ECO_EQ_DIR)/rtl/run.log | sed 's/.*\] //'
-	@echo "eco-equivalence-rtl: $(ECO_NETLIST) equals the patched RTL in $$(( $$(date +%s) - $$(cat $(ECO_EQ_DIR)/rtl/start) )) s"
+	  "mode: replace" "golden_x: free" "coarse_cells: true" "hints: ['in/stages']" > $(ECO_EQ_DIR)/rtl/ref/job.yaml
+	cd "$$(realpath $(ECO_EQ_DIR)/rtl/ref)" && eqcheck --config job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	@grep -h 'Verdict' $(ECO_EQ_DIR)/rtl/ref/run.log | sed 's/.*\] //'
+	@echo "eco-equivalence-rtl: $(ECO_NETLIST) equals the patched RTL, through its synthesized netlist, in $$(( $$(date +%s) - $$(cat $(ECO_EQ_DIR)/rtl/start) )) s"
 
 # Registers are paired one to one, the strictest claim, and the listed registers are cut in both copies. scan_out
 # is taken off both, because the ECO may restitch the chains and scan_en is held low. A pass still lets a register
