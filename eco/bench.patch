@@ -196,7 +196,7 @@ diff -ruN a/tb/genoa_phv_tb.sv b/tb/genoa_phv_tb.sv
      $display("APB transfers %0d, abandoned %0d, answered with pslverr %0d", apb_transfers, apb_abandoned, apb_errors);
      $display("control outputs known at %0d clk edges and %0d pclk edges after reset", core_known_edges, apb_known_edges);
      if (model.packets_out == 0) begin
-@@ -1706,6 +1770,11 @@
+@@ -1706,6 +1770,17 @@
        withdraw_across_reset(round + 1, (round % 2 == 0 ? 1 : round == 3 ? 20 : 3) * (clk_high_ps + clk_low_ps) * 1ps);
      end
  
@@ -205,10 +205,16 @@ diff -ruN a/tb/genoa_phv_tb.sv b/tb/genoa_phv_tb.sv
 +                          round >= 4);
 +    end
 +
++    // keys accepted at E - 3 and E - 1, or at E - 4 and E - 2
++    for (int round = 0; round < 4; round++) begin
++      select_across_reset(round % 2 == 0 ? 3 : 4, (round < 2 ? 1 : round == 2 ? 3 : 20) * (clk_high_ps + clk_low_ps) * 1ps,
++                          round % 2 == 1, 1'b1);
++    end
++
      prs_packets_left = 40;
      wait_drain(8000);
      check_counters();
-@@ -1824,6 +1893,7 @@
+@@ -1824,6 +1899,7 @@
        reg_read(address);
      end
      apb_hold_across_reset = 1'b0;
@@ -216,7 +222,7 @@ diff -ruN a/tb/genoa_phv_tb.sv b/tb/genoa_phv_tb.sv
  
      // the first access after a reset, in its access phase from edge R + 1, R + 2 or R + 3
      for (int round = 0; round < 6; round++) begin
-@@ -2694,6 +2764,490 @@
+@@ -2694,6 +2770,615 @@
      check_counters();
    endtask
  
@@ -456,12 +462,14 @@ diff -ruN a/tb/genoa_phv_tb.sv b/tb/genoa_phv_tb.sv
 +    check_tables();
 +  endtask
 +
-+  // A key counts at edge K, at which its key_valid rises. A read of ERR_SELECT raised in the cycle that ends at
-+  // edge X is seen at S = X + 2 or X + 3 and returns the count after S, so it includes the key when K is X + 2 or
-+  // earlier and leaves it out when K is X + 4 or later. A clear seen at S acts at S + 1 and wins over an increment
-+  // there, so it removes the key when K is X + 3 or earlier and leaves it when K is X + 5 or later.
++  // A key counts at edge K = t + 5, at which its key_valid rises. The clk logic sees an access raised in the
++  // cycle to edge X at S = X + 2 or X + 3, and the bench cannot tell which, so a trial passes when either edge
++  // explains it. A read returns the count from before S, so it includes the key only when K < S. A clear acts
++  // at S and wins over an increment there, so the key stays only when K > S.
 +  int edge_reads [9][2];
 +  int edge_clears [9][2];
++  int clear_landed [9][2];
++  int seen_at [3];
 +
 +  task automatic select_count_edges();
 +    int profile;
@@ -475,13 +483,17 @@ diff -ruN a/tb/genoa_phv_tb.sv b/tb/genoa_phv_tb.sv
 +    int distance;
 +    int previous;
 +    int bin;
++    int landed;
++    int expected [2];
++    bit [1:0] explained;
 +    bit over;
-+    bit included;
 +    profile = 10;
 +    for (int d = 0; d < 9; d++) begin
 +      edge_reads[d] = '{0, 0};
 +      edge_clears[d] = '{0, 0};
++      clear_landed[d] = '{0, 0};
 +    end
++    seen_at = '{0, 0, 0};
 +    prs_packets_left = 0;
 +    wait_drain(8000);
 +    traffic_prompt();
@@ -490,7 +502,7 @@ diff -ruN a/tb/genoa_phv_tb.sv b/tb/genoa_phv_tb.sv
 +    wait_model(0, 2000);
 +    check_counters();
 +
-+    for (int trial = 0; trial < 56; trial++) begin
++    for (int trial = 0; trial < 112; trial++) begin
 +      write = trial % 2 == 1;
 +      push_packet(profile, random_head_bytes());
 +      wait_key_waiting(1);
@@ -522,36 +534,48 @@ diff -ruN a/tb/genoa_phv_tb.sv b/tb/genoa_phv_tb.sv
 +        fail($sformatf("APB %s at 210 answered with pslverr", write ? "write" : "read"));
 +        continue;
 +      end
++      if (write) begin
++        reg_read_raw(12'h210, error, rdata);
++        if (error) begin
++          fail("ERR_SELECT read after a clear answered with pslverr");
++          continue;
++        end
++      end
++
++      // expected value for S = X + 2 and S = X + 3
++      explained = '0;
++      for (int s = 0; s < 2; s++) begin
++        if (write) begin
++          expected[s] = over && distance > s + 2 ? 1 : 0;
++        end else begin
++          expected[s] = previous + (over && distance < s + 2 ? 1 : 0);
++        end
++        explained[s] = rdata == expected[s];
++      end
++      if (explained == 0) begin
++        fail($sformatf("ERR_SELECT %s with the key's key_valid rising at X + %0d: %08h, expected %08h if seen at X + 2 or %08h if seen at X + 3",
++                       write ? "cleared and read back" : "read", distance, rdata, expected[0], expected[1]));
++        if (write) begin
++          model.errors[ERR_SELECT] = rdata;
++          model.select_unsure = 0;
++        end
++        continue;
++      end
++      seen_at[explained == 2'b01 ? 0 : explained == 2'b10 ? 1 : 2]++;
 +
 +      if (!write) begin
-+        included = rdata == previous + 1;
-+        if (!over && rdata != previous || over && rdata != previous && !included) begin
-+          fail($sformatf("ERR_SELECT read with the key counting at X + %0d: %08h, expected %08h", distance, rdata,
-+                         over ? previous + 1 : previous));
-+        end else if (over && distance <= 2 && !included) begin
-+          fail($sformatf("ERR_SELECT read raised in the cycle to edge X left out a key whose key_valid rose at X + %0d: %08h, expected %08h",
-+                         distance, rdata, previous + 1));
-+        end else if (over && distance >= 4 && included) begin
-+          fail($sformatf("ERR_SELECT read raised in the cycle to edge X included a key whose key_valid rose at X + %0d: %08h, expected %08h",
-+                         distance, rdata, previous));
-+        end
 +        if (over) begin
-+          edge_reads[bin][included]++;
++          edge_reads[bin][rdata != previous]++;
 +        end
 +      end else begin
-+        reg_read_raw(12'h210, error, rdata);
-+        if (error || rdata > 1 || !over && rdata != 0) begin
-+          fail($sformatf("ERR_SELECT reads %08h (pslverr %b) after a clear with the key counting at X + %0d", rdata, error,
-+                         distance));
-+        end else if (over && distance <= 3 && rdata != 0) begin
-+          fail($sformatf("ERR_SELECT clear raised in the cycle to edge X kept a key whose key_valid rose at X + %0d: %08h, expected 00000000",
-+                         distance, rdata));
-+        end else if (over && distance >= 5 && rdata != 1) begin
-+          fail($sformatf("ERR_SELECT clear raised in the cycle to edge X removed a key whose key_valid rose at X + %0d: %08h, expected 00000001",
-+                         distance, rdata));
-+        end
-+        if (over && rdata <= 1) begin
++        if (over) begin
 +          edge_clears[bin][rdata]++;
++          for (int s = 0; s < 2; s++) begin
++            if (explained[s]) begin
++              landed = s + 2 - distance + KEY_LATENCY;
++              clear_landed[landed < 0 ? 0 : landed > 8 ? 8 : landed][rdata]++;
++            end
++          end
 +        end
 +        model.errors[ERR_SELECT] = rdata;
 +        model.select_unsure = 0;
@@ -568,11 +592,21 @@ diff -ruN a/tb/genoa_phv_tb.sv b/tb/genoa_phv_tb.sv
 +             edge_clears[2][1], edge_clears[3][0], edge_clears[3][1], edge_clears[4][0], edge_clears[4][1],
 +             edge_clears[5][0], edge_clears[5][1], edge_clears[6][0], edge_clears[6][1], edge_clears[7][0],
 +             edge_clears[7][1], edge_clears[8][0], edge_clears[8][1]);
++    $display("ERR_SELECT clears that can have landed at t + 3 to t + 8 of the key (cleared/kept): %0d/%0d %0d/%0d %0d/%0d %0d/%0d %0d/%0d %0d/%0d",
++             clear_landed[3][0], clear_landed[3][1], clear_landed[4][0], clear_landed[4][1], clear_landed[5][0],
++             clear_landed[5][1], clear_landed[6][0], clear_landed[6][1], clear_landed[7][0], clear_landed[7][1],
++             clear_landed[8][0], clear_landed[8][1]);
++    $display("ERR_SELECT accesses explained by S = X + 2 alone %0d, X + 3 alone %0d, either %0d", seen_at[0], seen_at[1],
++             seen_at[2]);
 +    if (model.select_counter && containers < 32) begin
 +      for (int d = 1; d <= 5; d++) begin
 +        if (edge_reads[d][0] + edge_reads[d][1] == 0 || edge_clears[d][0] + edge_clears[d][1] == 0) begin
 +          fail($sformatf("no ERR_SELECT read or clear met a key whose key_valid rose at X + %0d", d));
 +        end
++      end
++      if (clear_landed[4][1] == 0 || clear_landed[5][0] == 0 || clear_landed[6][0] == 0) begin
++        fail($sformatf("ERR_SELECT clears at t + 4, t + 5 and t + 6 of a counted key were not all met: %0d, %0d, %0d",
++                       clear_landed[4][1], clear_landed[5][0], clear_landed[6][0]));
 +      end
 +    end
 +    check_counters();
@@ -631,9 +665,11 @@ diff -ruN a/tb/genoa_phv_tb.sv b/tb/genoa_phv_tb.sv
 +  // Keys of profiles with selects of N or more run in traffic, and a core reset falls offset edges after a key
 +  // request is accepted, with another packet still waiting for its key. A request accepted at E - 2 or later is
 +  // never sent and never counted, the one whose key_valid rises at E + 2 is counted and cleared at E + 3, and the
-+  // first access served after the reset finds the count at zero.
-+  task automatic select_across_reset(int offset, realtime length, bit write);
++  // first access served after the reset finds the count at zero. With pair set a second request is accepted two
++  // edges after the first, the earliest that key_req_ready allows, so E - 3 and E - 2 cannot meet in one reset.
++  task automatic select_across_reset(int offset, realtime length, bit write, bit pair = 1'b0);
 +    longint accepted;
++    longint second;
 +    longint release_edge;
 +    bit error;
 +    bit abandoned;
@@ -656,9 +692,18 @@ diff -ruN a/tb/genoa_phv_tb.sv b/tb/genoa_phv_tb.sv
 +    end
 +
 +    key_mode = KEY_STALL;
-+    wait_key_waiting(2);
++    wait_key_waiting(pair ? 3 : 2);
 +    key_req_valid = 1'b1;
 +    wait_key_accepted(accepted);
++    second = -1;
++    if (pair) begin
++      @(negedge clk);
++      key_req_valid = 1'b1;
++      wait_key_accepted(second);
++      if (second != accepted + 2) begin
++        fail($sformatf("second key request accepted at cycle %0d, expected %0d", second, accepted + 2));
++      end
++    end
 +    core_reset_from(accepted + offset, length);
 +    release_edge = edge_after(now_ps());
 +    wait_first_access(release_edge);
@@ -675,8 +720,9 @@ diff -ruN a/tb/genoa_phv_tb.sv b/tb/genoa_phv_tb.sv
 +      fail($sformatf("key of a request accepted at E - %0d left at cycle %0d", offset, last_key_cycle));
 +    end
 +    if (offset >= 3 && last_key_cycle != accepted + KEY_LATENCY + 1) begin
-+      fail($sformatf("key of a request accepted at E - %0d: last key at cycle %0d, expected %0d", offset, last_key_cycle,
-+                     accepted + KEY_LATENCY + 1));
++      fail($sformatf("key of a request accepted at E - %0d: last key at cycle %0d, expected %0d%s", offset, last_key_cycle,
++                     accepted + KEY_LATENCY + 1,
++                     pair ? $sformatf(", and none for the one at E - %0d", accepted + offset - second) : ""));
 +    end
 +    key_mode = KEY_HOLD;
 +    wait_cycles(100);
@@ -704,10 +750,95 @@ diff -ruN a/tb/genoa_phv_tb.sv b/tb/genoa_phv_tb.sv
 +    end
 +  endtask
 +
++  // Every word address and the byte addresses around the counters and at 0xA10 are written and read once. The
++  // counters are made nonzero and different first, so that a write which clears one, or a read at another
++  // address which returns one, shows. The unmapped addresses go first, and every register is read before the
++  // mapped ones are written in turn.
++  task automatic address_sweep();
++    bit [11:0] unmapped [$];
++    bit [11:0] registers [$];
++    bit [11:0] address;
++    int profile;
++    profile = 9;
++    prs_packets_left = 0;
++    wait_drain(8000);
++    clear_counters();
++
++    // one ERR_START, two ERR_ORDER, three ERR_HEAD, four ERR_WB and five ERR_SELECT
++    write_selects(0, 16'h0000);
++    write_selects(profile, 16'h0001 << random.range(0, 15));
++    push_beat(make_beat(0, 0, 0, 0));
++    push_packet(0, random_head_bytes());
++    push_beat(make_beat(1, 0, 0, 0));
++    push_beat(make_beat(2, 0, 20, 0));
++    push_packet(0, 65);
++    push_packet(0, 100);
++    push_packet(0, 127);
++    for (int n = 0; n < 5; n++) begin
++      push_packet(profile, random_head_bytes());
++    end
++    wait_drain(8000);
++    key_mode = KEY_STALL;
++    for (int n = 0; n < 4; n++) begin
++      wb_inject.push_back(make_writeback(random.range(0, SLOTS - 1)));
++    end
++    wait_drain(2000);
++    check_counters();
++    $display("address sweep from counters %0d %0d %0d %0d %0d", model.errors[ERR_START], model.errors[ERR_ORDER],
++             model.errors[ERR_HEAD], model.errors[ERR_WB], model.errors[ERR_SELECT]);
++    if (model.errors[ERR_START] == 0 || model.errors[ERR_ORDER] == 0 || model.errors[ERR_HEAD] == 0 ||
++        model.errors[ERR_WB] == 0 || containers < 32 && model.errors[ERR_SELECT] == 0) begin
++      fail("a counter is still zero before the address sweep");
++    end
++
++    for (int a = 0; a < 4096; a += 4) begin
++      if (a == 'h210) begin
++        continue;
++      end
++      if (model.mapped(a)) begin
++        registers.push_back(a);
++      end else begin
++        unmapped.push_back(a);
++      end
++    end
++    for (int a = 'h200; a < 'h220; a++) begin
++      if (a % 4 != 0) begin
++        unmapped.push_back(a);
++      end
++    end
++    for (int a = 'hA11; a < 'hA14; a++) begin
++      unmapped.push_back(a);
++    end
++
++    foreach (unmapped[n]) begin
++      address = unmapped[n];
++      reg_write(address, random.word());
++      reg_read(address);
++      if (address[11:5] == 7'h10 || address[11:5] == 7'h50 || n % 64 == 63) begin
++        read_select_count();
++      end
++    end
++    check_counters();
++    check_tables();
++
++    foreach (registers[n]) begin
++      address = registers[n];
++      reg_write(address, random.word());
++      reg_read(address);
++      if (address >= 'h200) begin
++        read_select_count();
++      end
++    end
++    check_counters();
++    check_tables();
++    $display("address sweep: %0d unmapped addresses and %0d registers written and read", unmapped.size(),
++             registers.size());
++  endtask
++
    // watchdog
    initial begin
      #(2ms);
-@@ -2708,6 +3262,8 @@
+@@ -2708,6 +3393,8 @@
      void'($value$plusargs("containers=%d", containers));
      void'($value$plusargs("period_ns=%f", clk_period_ns));
      void'($value$plusargs("pclk_ns=%f", pclk_period_ns));
@@ -716,7 +847,7 @@ diff -ruN a/tb/genoa_phv_tb.sv b/tb/genoa_phv_tb.sv
      if (containers != 24 && containers != 28 && containers != 32) begin
        $display("BENCH FAIL: %0d containers is not a size the block builds at", containers);
        $finish;
-@@ -2718,8 +3274,9 @@
+@@ -2718,8 +3405,9 @@
      pclk_low_ps = int'(pclk_period_ns * 1000.0) - pclk_high_ps;
      random = new(64'(seed) * 64'd1_000_003 + 64'(test_name.len()) * 64'd7919 + 64'(test_name[0]));
      model = new(containers);
@@ -728,12 +859,13 @@ diff -ruN a/tb/genoa_phv_tb.sv b/tb/genoa_phv_tb.sv
      fork
        clock_loop();
        pclock_loop();
-@@ -2734,10 +3291,18 @@
+@@ -2734,10 +3422,19 @@
        "tables": begin
          test_tables();
          test_tables_in_flight();
 +        test_select_counts();
 +        select_write_meets_key();
++        address_sweep();
        end
        "tables_in_flight": test_tables_in_flight();
 -      "errors": test_errors();
