@@ -27,9 +27,13 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(CI_OUT)/function -j $(THREADS)
 
 # the same checks on the ECO's patched RTL and testbench
+# the ECO's patched testbench on its patched RTL; its mutants run in the ECO level's sign-off, since with them
+# CI would take about 23 minutes
+ECO_CI_CHECKS := lock,design,bench,coverage
+
 ci-eco-function:
 	$(MAKE) --no-print-directory eco-src
-	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(ECO_BUILD) --only $(CI_CHECKS) --out $(CI_OUT)/eco1_function -j $(THREADS)
+	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(ECO_BUILD) --only $(ECO_CI_CHECKS) --out $(CI_OUT)/eco1_function -j $(THREADS)
 
 # the flow through global placement
 ci-gpl: gpl
