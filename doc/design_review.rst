@@ -813,7 +813,8 @@ with the interface document and the requirements to a fresh reviewer, who
 worked the cases below through it. Each row has its fix in the plan, the
 interface document or the flow. The counting edge, the core reset cases, the
 counter's rules, the figures of the patch and the insertion budget were worked
-without a fault.
+without a fault. Rows T1 and T2 were found by the ECO's testbench, written from
+the interface document by someone other than the RTL's author.
 
 .. list-table::
    :header-rows: 1
@@ -878,3 +879,26 @@ without a fault.
      - Both rules are stated by edge: a clear at the edge of an increment
        leaves zero, so a clear at t + 4 leaves 1 and at t + 5 leaves 0.
      - Clear cases of the patched bench.
+   * - T1
+     - The interface gave a counter read the count after the edge S at which
+       the request is seen and the clear at S + 1. Its own reset window, and
+       the RTL of every counter since release 1.0, put both one edge
+       earlier, so the testbench's timed reads and clears failed.
+     - medium
+     - The interface now states that a read returns the count from before S
+       and that a write clears at S. The RTL did not change.
+     - Timed reads and clears of the errors run: 112 trials, clears at
+       t + 4, t + 5 and t + 6 leaving 1, 0 and 0.
+   * - T2
+     - After a core reset seen at one edge alone (R = E + 1), the key unit's
+       ready register loaded at E + 3, the logic's reset edge, from the state
+       before the reset. With a packet waiting it rose with no packet
+       waiting after the reset, and a request taken at E + 4 sent keys that
+       nobody asked for. Release 1.3 has the fault; its testbench met no
+       such reset with a packet waiting.
+     - high
+     - The ECO's RTL patch holds the ready register low while the logic's
+       reset is high, which changes nothing after a longer pulse. The
+       register is listed among the patch's changed registers.
+     - core_reset of the patched testbench, with one-edge pulses and a packet
+       waiting; the same run fails on release 1.3's RTL.

@@ -912,17 +912,18 @@ run again, so they are not measured on the ECO layout.
 Equivalence of the functional ECO
 ---------------------------------
 
-The functional ECO of release 1.4 copies the fan-in cones of the registers
-that ``eco/rtl.patch`` changes into the routed database of release 1.3. Its
-final netlist is checked against the patched RTL and against the final
-netlist of release 1.3, and a third target shows the second check failing on
-a bad copy.
+The functional ECO of release 1.4 takes the changed registers' fan-in cones
+into the routed database of release 1.3. Its final netlist is checked against
+the patched RTL and against the final netlist of release 1.3, and a third
+target shows the second check failing on a bad copy.
 
 ============================== ================ ============================= =================================
 Target                         Golden           Candidate                     Passes when
 ============================== ================ ============================= =================================
-``make eco-equivalence-rtl``   patched RTL      ``ECO_NETLIST``               the two are equal, as in
-                                                                              ``make equivalence``
+``make eco-equivalence-rtl``   patched RTL,     ``ECO_NETLIST``               the ECO netlist equals the patched
+                               through its                                    synthesized netlist register by
+                               synthesized                                    register, and that netlist equals
+                               netlist                                        the RTL
 ``make eco-equivalence-base``  ``BASE_NETLIST`` ``ECO_NETLIST``               every register not in
                                                                               ``ECO_POINTS`` pairs one to one
                                                                               and all compared points are equal
@@ -934,8 +935,17 @@ Target                         Golden           Candidate                     Pa
 ``BASE_NETLIST`` is ``build/genoa_phv/final/genoa_phv.v`` unless given.
 ``ECO_POINTS`` is ``eco/compare_points.txt``, which lists 17 new registers
 (``u_key_unit.select_error_q`` and ``u_config.u_counters.g_counter[4].count``)
-and 17 changed ones (``u_config.acknowledge_rdata[15:0]`` and
-``u_config.acknowledge_error``).
+and 18 changed ones (``u_config.acknowledge_rdata[15:0]``,
+``u_config.acknowledge_error`` and ``u_key_unit.ready_q``).
+
+The proof against the RTL is made in two steps, because the ECO netlist keeps
+release 1.3's structure, which the hints of the patched synthesis do not
+follow. A single proof with those hints ended undecided. The ECO netlist is
+proved equal to the patched synthesized netlist register by register, on a
+copy of that netlist whose registers take the ECO netlist's instance names
+where only the suffix differs (``ready_q`` was synthesized with another
+suffix, and the ECO keeps its routed instance). The synthesized netlist is
+then proved equal to the RTL with its own hints.
 
 The check against release 1.3 cannot leave points out, so
 ``scripts/netlist_edit.py cut`` writes a copy of each netlist for it:
@@ -948,7 +958,7 @@ The check against release 1.3 cannot leave points out, so
   copy, and its outputs are driven from such a port, which the base copy
   leaves unread. A compared point of the ECO that still reads a new register
   then depends on an input that release 1.3 ignores, and fails.
-* ``scan_out`` is taken off both copies, because the ECO may restitch the
+* ``scan_out`` is taken off both copies, because the ECO restitches the
   chains and ``scan_en`` is held low.
 
 Every other register must pair with its namesake and have the same next
@@ -958,25 +968,11 @@ trials, leaving ``u_config.acknowledge_error`` out of the list failed at its
 D input, and leaving out ``g_counter[4].count[15]`` failed as a register
 without partner. The editor stops when a listed register is missing from the
 ECO netlist, when a name matches two flip-flops, or when a register is listed
-twice. Neither check covers the order of the scan chains.
+twice. Neither check covers the order of the scan chains, which the scan
+shift check does.
 
 The bad copy moves the first input of the cell that drives the D input of
 ``u_config.u_counters.g_counter[3].count[0]`` to the output of
 ``g_counter[2].count[5]``. Exit 2 or a crash fails the target, as does a
-difference only at other registers.
-
-Before the ECO netlist existed, the targets were run at 4 threads on
-stand-ins. The times are of the whole target, of which the editing of the two
-netlists takes about 15 s.
-
-=============================================== ============ ============ ===========================
-Candidate                                       ``-rtl``     ``-base``    ``-bad``
-=============================================== ============ ============ ===========================
-patched RTL synthesized (``make eco-synth``)    passes, 29 s passes, 30 s fails at the register as
-                                                                          it must, 25 s
-release 1.3's final netlist with the cones of   passes, 33 s passes, 26 s fails at the register as
-the 34 registers from the patched synthesis                               it must, 23 s
-grafted in by a script that was not kept
-release 1.3's final netlist, with only the 17   not run      passes, 24 s not run
-changed registers listed
-=============================================== ============ ============ ===========================
+difference only at other registers. The results of the final run are in its
+record (``runs/signoff_release_1_4.rst``).

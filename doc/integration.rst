@@ -117,8 +117,8 @@ so the stages must go on answering keys and sending write-backs for the packets
 already keyed while the parser is held. A stage that waits for the key of the
 held packet before it sends an earlier write-back stops the block.
 
-Register map of release 1.4
----------------------------
+Release 1.4
+-----------
 
 Release 1.4 adds the counter ``ERR_SELECT`` at 0x210, which counts the keys
 that had a select of N or more and so carried a zero key slot (interface
@@ -131,6 +131,14 @@ size of 24 containers a select of 24 to 31 counts. A profile programmed only
 with selects below 24 never counts, so software can poll the counter after
 programming the tables to find a misprogrammed profile from the keys it has
 served.
+
+Release 1.4 also mends a fault of release 1.3 after a ``rst_n`` pulse that the
+block samples low at one edge alone. With a packet waiting for its key at the
+reset, release 1.3 raised ``key_req_ready`` after the reset although no packet
+waited, and a request taken then gave keys that nobody asked for. In release
+1.4 ``key_req_ready`` stays low until a packet waits after the reset. A chip
+that drives ``rst_n`` low for two ``clk`` periods or more never meets the fault
+in either release.
 
 Release 1.4 is built as a functional ECO on the routed block of release 1.3,
 so its abstract is the same and its pins, outline and placement stay, apart
