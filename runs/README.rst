@@ -49,6 +49,10 @@ Run                      Stage reached  WNS (ps)   TNS (ps) Hold (ps) Overflow  
 `trial_place_2`_         final          +103.3     0        +10.4     166        0         50.8%        15,324
 `signoff_scan_tail`_     sign-off FAIL  +105.8     0        +10.0     \-         0         51.0%        15,368
 `signoff_release_1_3`_   sign-off PASS  +109.5     0        +10.5     136        0 (0)     51.4%        15,390
+`eco1_grt_repair`_       ECO, GDS       +102.2     0        +10.8     \-         0         51.2%        15,445
+`eco1_leaf_limit`_       ECO, GDS       +99.3      0        +10.8     \-         0         51.2%        15,422
+`eco1_names`_            ECO, checks    +99.3      0        +10.8     \-         0 (0)     51.2%        15,422
+`eco1_ready_fix`_        ECO, checks    +109.2     0        +10.5     \-         0 (0)     51.1%        15,413
 ======================== ============== ========== ======== ========= ========== ========= ============ =============
 
 The three trials of release 1.2 start from the clock tree of
@@ -65,6 +69,12 @@ the flow's own. ``signoff_scan_tail`` failed sign-off's equivalence, and its
 slacks are the flow's. The overflow of the tail builds and of
 ``signoff_scan_tail`` was not kept, and the area of the runs that stopped
 before the final database is their utilization times the core.
+
+The ``eco1`` trials of release 1.4 apply functional ECO 1 to the rebuilt
+database of ``signoff_release_1_3`` (``eco1_trials.rst``); the first three
+trials stopped earlier and have no row. Their slacks are the flow's own, except
+``eco1_ready_fix``, whose slacks are those of a sign-off run without the
+function checks. The ECO adds no global-route overflow column of its own.
 
 ``grt_clock_layers`` routes the clock tree of ``signoff_release_1_2``
 globally again, with the tree's ruled nets on M5 to M7, and repairs and routes
@@ -108,6 +118,10 @@ sign-off deck outside the rules that stock blocks break too.
 .. _trial_place_2: trial_place.rst
 .. _signoff_scan_tail: signoff_scan_tail.rst
 .. _signoff_release_1_3: signoff_release_1_3.rst
+.. _eco1_grt_repair: eco1_trials.rst
+.. _eco1_leaf_limit: eco1_trials.rst
+.. _eco1_names: eco1_trials.rst
+.. _eco1_ready_fix: eco1_trials.rst
 
 .. image:: signoff_release_1_3.png
    :width: 640
