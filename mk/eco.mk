@@ -131,3 +131,28 @@ $(ECO_BUILD)/final/eco_cells.png: $(ECO_BUILD)/final/final.def eco/picture.tcl $
 	  REWIRED_LIST=$(ECO_BUILD)/functional/rewired.txt $(UNITS_PICTURE_RUN) eco/picture.tcl > $(@:.png=.picture.log) 2>&1 \
 	  && test -s $@ || { tail -20 $(@:.png=.picture.log); exit 1; }
 	@grep -E '^eco_picture:' $(@:.png=.picture.log)
+
+# worst setup and hold path of each leg of the new event, at SS on sign-off's parasitics. The layouts are not
+# prerequisites, so that the report never rebuilds a stage. The bad case reads release 1.3's layout, with its own
+# parasitics, which has no event register, and must stop.
+.PHONY: eco-legs eco-legs-bad
+ECO_LEGS_SPEF ?= $(SIGNOFF_ECO_OUT)/parasitics/SS.spef
+ECO_LEGS_OUT ?= $(ECO_BUILD)/legs
+eco_legs_run = mkdir -p $(2) && rm -f $(2)/legs.txt $(2)/legs_paths.txt && \
+  KIT=$(3)/kit/kit.tcl LAYER_RC=$(3)/kit/layer_rc.tcl SDC=constraints/$(TOP)_func.sdc \
+  DESIGN=$(3)/final/final.def TOP=$(TOP) PARASITICS=$(4) CLOCKS=propagated OUT=$(2) THREADS=$(CHECK_THREADS) \
+  $(EXTRACT_RUN) scripts/eco_legs.tcl > $(2)/legs.log 2>&1
+
+eco-legs:
+	@for file in $(ECO_BUILD)/final/final.def $(ECO_LEGS_SPEF) $(ECO_BUILD)/kit/kit.tcl; do \
+	  test -s $$file || { echo "eco-legs: no $$file; run make signoff-eco1 first"; exit 1; }; done
+	@$(call eco_legs_run,,$(ECO_LEGS_OUT),$(ECO_BUILD),$(ECO_LEGS_SPEF)) || { grep -E '^(eco_legs|Error)' $(ECO_LEGS_OUT)/legs.log; exit 1; }
+	@grep -E '^eco_legs:' $(ECO_LEGS_OUT)/legs.log
+
+eco-legs-bad:
+	@for file in $(BUILD)/final/final.def $(BUILD)/final/$(TOP).spef $(BUILD)/kit/kit.tcl; do \
+	  test -s $$file || { echo "eco-legs-bad: no $$file; run make gds first"; exit 1; }; done
+	@status=0; $(call eco_legs_run,,$(ECO_LEGS_OUT)/bad,$(BUILD),$(BUILD)/final/$(TOP).spef) || status=$$?; \
+	  if test $$status -ne 0 && grep -q '^eco_legs: event has 0 registers' $(ECO_LEGS_OUT)/bad/legs.log; then \
+	    echo "eco-legs-bad: the report stops on release 1.3's layout as it must"; \
+	  else echo "eco-legs-bad: the report did not stop on release 1.3's layout"; exit 1; fi
