@@ -846,7 +846,8 @@ the interface document by someone other than the RTL's author.
        ahead of, with its hold buffers, so the old link keeps them and the
        new link lies within one leaf. The plan gives the chain lengths.
      - Sign-off's shift-mode hold and ``make eco-scan-shift`` on the final
-       run.
+       run, ``signoff_release_1_4``: hold +10.5 ps at FF, and the shift
+       passes through all 16 chains.
    * - E3
      - The goal bounds and frozen exceptions counted only the netlist
        update, not the start cells that repair may size or that
@@ -856,7 +857,9 @@ the interface document by someone other than the RTL's author.
        cells whose pins moved and one net for each repair cell. Unchanged
        start cells are locked and don't-touch in both repairs, and the
        functional stage reports every start cell that a step moves.
-     - Frozen and goals of the final run.
+     - Frozen and goals of the final run, ``signoff_release_1_4``: 7 of 7
+       and 8 of 8 passed (199 cells added, 1 removed, 4 resized, 0 moved,
+       462 nets rerouted).
    * - E4
      - The plan named no ``ERR_SELECT`` tests, and did not say that the
        sizes 28 and 32 run on the patched copy.
@@ -871,7 +874,8 @@ the interface document by someone other than the RTL's author.
        distance, not the longest leg.
      - low
      - The budget is given for each of the three legs, with skew and OCV.
-     - Slacks of the three legs in the final run's record.
+     - ``make eco-legs`` on the final run, ``signoff_release_1_4``: setup
+       slack of +292.1, +422.7 and +432.4 ps on the three legs at SS.
    * - E6
      - The interface stated the clear rule by cycle for the counters and by
        edge for ``ERR_SELECT``, so a clear at t + 4 read as either 0 or 1.

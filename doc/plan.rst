@@ -805,8 +805,10 @@ corner. One cycle is 943 ps. At SS the registers are reached at 230 to 315 ps,
 so up to 85 ps of skew, and 5% OCV and 30 ps of setup uncertainty take about
 50 ps more. With about 100 ps of clock-to-output and setup, some 710 ps remain
 for each leg. The event register sits beside the key unit and the new counter
-between the two units, at x = 85 to 94 um and y = 45 to 53 um, which splits
-the distance into three legs:
+between the two units, which splits the distance into three legs. The lengths
+below are bounds from the units' spans; in the final run of release
+1.4 the event register stands at (101.8, 81.8) um and the counter's bits at
+x = 95 to 102 um and y = 40 to 62 um:
 
 =========================== ========== ===========================================
 Leg                         Length     Logic
@@ -822,7 +824,8 @@ counter to read register    up to 79   the read mux, three levels
 A buffered route of 159 um costs about 110 ps at SS, and ten levels about
 400 ps, so each leg fits in the cycle without a pipeline stage beyond the
 event register, which also releases ``select_q`` for the next key. The
-slacks that the final run measures on these legs are in its record.
+final run measured each leg with 290 ps or more of setup slack at SS (``make
+eco-legs``, record of ``signoff_release_1_4``).
 
 Size of the patch
 ~~~~~~~~~~~~~~~~~

@@ -53,6 +53,7 @@ Run                      Stage reached  WNS (ps)   TNS (ps) Hold (ps) Overflow  
 `eco1_leaf_limit`_       ECO, GDS       +99.3      0        +10.8     \-         0         51.2%        15,422
 `eco1_names`_            ECO, checks    +99.3      0        +10.8     \-         0 (0)     51.2%        15,422
 `eco1_ready_fix`_        ECO, checks    +109.2     0        +10.5     \-         0 (0)     51.1%        15,413
+`signoff_release_1_4`_   sign-off PASS  +109.2     0        +10.5     \-         0 (0)     51.1%        15,413
 ======================== ============== ========== ======== ========= ========== ========= ============ =============
 
 The three trials of release 1.2 start from the clock tree of
@@ -75,6 +76,8 @@ database of ``signoff_release_1_3`` (``eco1_trials.rst``); the first three
 trials stopped earlier and have no row. Their slacks are the flow's own, except
 ``eco1_ready_fix``, whose slacks are those of a sign-off run without the
 function checks. The ECO adds no global-route overflow column of its own.
+``signoff_release_1_4`` is the final run of release 1.4, the ECO level's whole
+sign-off in a fresh clone.
 
 ``grt_clock_layers`` routes the clock tree of ``signoff_release_1_2``
 globally again, with the tree's ruled nets on M5 to M7, and repairs and routes
@@ -122,6 +125,7 @@ sign-off deck outside the rules that stock blocks break too.
 .. _eco1_leaf_limit: eco1_trials.rst
 .. _eco1_names: eco1_trials.rst
 .. _eco1_ready_fix: eco1_trials.rst
+.. _signoff_release_1_4: signoff_release_1_4.rst
 
 .. image:: signoff_release_1_3.png
    :width: 640
@@ -129,7 +133,11 @@ sign-off deck outside the rules that stock blocks break too.
 The picture is the signed-off layout of release 1.3's final run
 (``signoff_release_1_3``), signal wires without the power grid, and
 ``signoff_release_1_3_units.png`` its cells coloured by unit (``make
-units-picture``). ``signoff_release_1_2.png``,
+units-picture``). ``signoff_release_1_4.png`` and
+``signoff_release_1_4_zoom.png`` show the cells of functional ECO 1 on the
+final layout of release 1.4 (``make eco-picture``), and
+``signoff_release_1_4_units.png`` its cells coloured by unit; no picture of
+its wires was made. ``signoff_release_1_2.png``,
 ``signoff_release_1_2_units.png``, ``signoff_release_1_1.png`` and
 ``signoff_release_1_1_units.png`` are those of the final runs of releases 1.2
 and 1.1, and

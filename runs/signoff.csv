@@ -14,3 +14,18 @@ genoa_phv,setup_slack_ns,0.109451
 genoa_phv,synth_cells,54791
 genoa_phv,timed_endpoints,59030
 genoa_phv,wire_length_um,697453
+genoa_phv_eco1,bench_key_latency_cycles,5
+genoa_phv_eco1,bench_packet_interval_cycles,4
+genoa_phv_eco1,cell_area_um2,10614.9
+genoa_phv_eco1,core_area_um2,30146
+genoa_phv_eco1,die_area_um2,31880.6
+genoa_phv_eco1,excepted_endpoints,7564
+genoa_phv_eco1,exceptions,18
+genoa_phv_eco1,hold_slack_ns,0.010452
+genoa_phv_eco1,max_delays_ns,0.943
+genoa_phv_eco1,period_ns,0.943
+genoa_phv_eco1,power_mw,99.4022
+genoa_phv_eco1,setup_slack_ns,0.109239
+genoa_phv_eco1,synth_cells,54979
+genoa_phv_eco1,timed_endpoints,59098
+genoa_phv_eco1,wire_length_um,700333
