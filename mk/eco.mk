@@ -2,6 +2,12 @@
 # testbench and model of release 1.3 stay as they are; the patches in eco/ are applied to a copy.
 ECO := eco1
 ECO_BUILD ?= $(BUILD)_$(ECO)
+
+# with one folder the patched sources would feed the base flow's rules and overwrite release 1.3's database;
+# the ECO's own nested runs of the base rules set ECO_NESTED
+ifeq ($(ECO_NESTED)$(abspath $(ECO_BUILD)),$(abspath $(BUILD)))
+$(error ECO_BUILD must differ from BUILD ($(BUILD)))
+endif
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
@@ -66,7 +72,7 @@ $(ECO_BUILD)/eco_route/eco_route.odb: $(call stamp,$(ECO_BUILD)/functional/repai
 	@grep -E '^eco_route' $(@D)/eco_route.log
 
 # final database, netlist, parasitics, GDS and views of the ECO, by the release's own stage rules
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) FINAL_FROM=eco_route/eco_route.odb
+ECO_MAKE = $(MAKE) --no-print-directory ECO_NESTED=1 BUILD=$(ECO_BUILD) FINAL_FROM=eco_route/eco_route.odb
 
 .PHONY: eco eco-views
 
@@ -94,7 +100,7 @@ eco-own-checks:
 	test $$status -eq 0 && echo "eco-own-checks: every check passed"; exit $$status
 
 eco-scan-shift:
-	$(MAKE) --no-print-directory scan-shift BUILD=$(ECO_BUILD) SCAN_REPORT=$(ECO_BUILD)/functional/functional.log \
+	$(MAKE) --no-print-directory scan-shift ECO_NESTED=1 BUILD=$(ECO_BUILD) SCAN_REPORT=$(ECO_BUILD)/functional/functional.log \
 	  VERIFY_DIR=build/verify_$(ECO)
 
 eco-views-read-back: eco-views
