@@ -241,5 +241,10 @@ rebuilt base.
 CI
 --
 
-``bash .ci/run`` with an empty ``HOME`` in a fresh clone of 8314f87 gave 12
-passed and 0 failed in 1,072 s, beside the final run at a lower priority.
+``bash .ci/run`` with an empty ``HOME`` in a fresh clone of 8314f87, the
+release commit, gave 12 passed and 0 failed in 1,072 s, beside the final run
+at a lower priority. The commits after it add ``make eco-legs``, a guard
+that stops make when the ECO's build folder is the base's, and documents.
+A report run with ``ECO_BUILD`` set to the base's folder had rebuilt
+release 1.3's database in the final run's clone from the patched RTL, after
+the run and its records were complete, which the guard now prevents.
