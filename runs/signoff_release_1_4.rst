@@ -245,6 +245,21 @@ CI
 release commit, gave 12 passed and 0 failed in 1,072 s, beside the final run
 at a lower priority. The commits after it add ``make eco-legs``, a guard
 that stops make when the ECO's build folder is the base's, and documents.
+On 18bdd63, the commit of this record, ``bash .ci/run`` gave 12 passed and 0
+failed in 898 s.
+
 A report run with ``ECO_BUILD`` set to the base's folder had rebuilt
 release 1.3's database in the final run's clone from the patched RTL, after
 the run and its records were complete, which the guard now prevents.
+
+Rebuild at the record's commit
+------------------------------
+
+``make signoff THREADS=8`` (both levels, without ``--record``) in a fresh
+clone of 18bdd63 with the lock beside it rebuilt release 1.3's final DEF with
+the checksum of ``eco/start.md5`` and the ECO's final DEF with the checksum of
+this run (83d9ec905a09295225f2e15399c29a92). It gave ``SIGNOFF PASS
+genoa_phv: 29 passed`` and ``SIGNOFF PASS genoa_phv_eco1: 30 passed``, whose
+record check compared the 17 recorded figures and passed. Every own check of
+both levels passed except release 1.3's RC slack correlation (146 of 1,188,
+as on ``signoff_release_1_3``), so make ended with its error status.
