@@ -21,7 +21,11 @@ endif
 SDC_FUNC := $(firstword $(wildcard constraints/$(TOP)_func.sdc) $(BUILD)/synth/clock_only.sdc)
 SDC_SHIFT := $(wildcard constraints/$(TOP)_shift.sdc)
 
-export TOP BUILD THREADS KIT_DIR SDC_FUNC SDC_SHIFT
+# A second configuration names its folder of settings, read after the base's (flow/settings/FLOW_CONFIG/)
+FLOW_CONFIG ?=
+CONFIG_SETTINGS := $(if $(FLOW_CONFIG),$(sort $(wildcard flow/settings/$(FLOW_CONFIG)/*.tcl)))
+
+export TOP BUILD THREADS KIT_DIR SDC_FUNC SDC_SHIFT FLOW_CONFIG
 
 # setup margins of the stages, which each stage reports against
 export MARGIN_TABLE := scripts/stage_margins.tsv
@@ -75,7 +79,7 @@ $(BUILD)/synth/synth.v: $(call stamp,$(RTL) $(SDC_FUNC) $(SYNTH_SCRIPT)) $(KIT_I
 floorplan: $(BUILD)/floorplan/floorplan.odb
 
 FLOORPLAN_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/floorplan.tcl flow/floorplan.tcl flow/macros.tcl \
-  flow/pins.tcl flow/port_regions.tcl flow/writeback_region.tcl flow/units.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl
+  flow/pins.tcl flow/port_regions.tcl flow/writeback_region.tcl flow/units.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl $(CONFIG_SETTINGS)
 
 # the environment's choice of the write-back's region, kept in a file so that a change reruns the floorplan
 $(BUILD)/floorplan/writeback_region.txt: FORCE
@@ -93,7 +97,7 @@ $(BUILD)/floorplan/floorplan.def: $(BUILD)/floorplan/floorplan.odb ;
 # global placement with the scan chains stitched
 gpl: $(BUILD)/gpl/gpl.odb
 
-GPL_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/place.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/pins.tcl
+GPL_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/place.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/pins.tcl $(CONFIG_SETTINGS)
 
 $(BUILD)/gpl/gpl.odb: $(call stamp,$(BUILD)/floorplan/floorplan.odb $(SDC_FUNC) $(GPL_SCRIPTS)) $(KIT_INPUTS)
 	@mkdir -p $(@D)
@@ -105,7 +109,7 @@ $(BUILD)/gpl/gpl.def $(BUILD)/gpl/$(TOP).v: $(BUILD)/gpl/gpl.odb ;
 # repair and detailed placement
 place: $(BUILD)/place/place.odb
 
-PLACE_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/place.tcl flow/place.tcl $(MARGIN_TABLE)
+PLACE_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/place.tcl flow/place.tcl $(MARGIN_TABLE) $(CONFIG_SETTINGS)
 
 $(BUILD)/place/place.odb: $(call stamp,$(BUILD)/gpl/gpl.odb $(SDC_FUNC) $(PLACE_SCRIPTS)) $(KIT_INPUTS)
 	@mkdir -p $(@D)
@@ -117,7 +121,7 @@ $(BUILD)/place/place.def: $(BUILD)/place/place.odb ;
 # clock tree, then repair of both modes at every corner
 cts: $(BUILD)/cts/cts.odb
 
-CTS_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/floorplan.tcl flow/settings/cts.tcl flow/cts.tcl flow/scan_order.tcl flow/clock_report.tcl $(MARGIN_TABLE)
+CTS_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/floorplan.tcl flow/settings/cts.tcl flow/cts.tcl flow/scan_order.tcl flow/clock_report.tcl $(MARGIN_TABLE) $(CONFIG_SETTINGS)
 
 $(BUILD)/cts/cts.odb: $(call stamp,$(BUILD)/place/place.odb $(SDC_FUNC) $(SDC_SHIFT) $(CTS_SCRIPTS)) $(KIT_INPUTS)
 	@mkdir -p $(@D)
@@ -129,7 +133,7 @@ $(BUILD)/cts/cts.def: $(BUILD)/cts/cts.odb ;
 # global route with repair
 grt: $(BUILD)/grt/grt.odb
 
-GRT_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/route.tcl flow/grt.tcl flow/clock_report.tcl $(MARGIN_TABLE)
+GRT_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/route.tcl flow/grt.tcl flow/clock_report.tcl $(MARGIN_TABLE) $(CONFIG_SETTINGS)
 
 $(BUILD)/grt/grt.odb: $(call stamp,$(BUILD)/cts/cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(GRT_SCRIPTS)) $(KIT_INPUTS)
 	@mkdir -p $(@D)
@@ -141,7 +145,7 @@ $(BUILD)/grt/grt.def: $(BUILD)/grt/grt.odb ;
 # fillers and detailed route
 route: $(BUILD)/route/route.odb
 
-ROUTE_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/route.tcl flow/drt.tcl
+ROUTE_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/route.tcl flow/drt.tcl $(CONFIG_SETTINGS)
 
 $(BUILD)/route/route.odb: $(call stamp,$(BUILD)/grt/grt.odb $(ROUTE_SCRIPTS)) $(KIT_INPUTS)
 	@mkdir -p $(@D)
@@ -153,7 +157,7 @@ $(BUILD)/route/route.def: $(BUILD)/route/route.odb ;
 # ECO on the routed database: limits, the scan enable tree included, then timing on extracted wires
 eco: $(BUILD)/eco/eco.odb
 
-ECO_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/route.tcl flow/settings/eco.tcl flow/eco.tcl flow/clock_report.tcl
+ECO_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/route.tcl flow/settings/eco.tcl flow/eco.tcl flow/clock_report.tcl $(CONFIG_SETTINGS)
 
 $(BUILD)/eco/eco.odb: $(call stamp,$(BUILD)/route/route.odb $(SDC_FUNC) $(SDC_SHIFT) $(ECO_SCRIPTS)) $(KIT_INPUTS)
 	@mkdir -p $(@D)
@@ -225,15 +229,18 @@ $(VIEW_COPIES):
 SIGNOFF_OUT ?= build/signoff_$(notdir $(BUILD))
 SIGNOFF_ARGS ?=
 
-# Every level from a clean checkout: the release 1.3 design to GDS with its sign-off, then functional ECO 1 on
-# that database with its own. SIGNOFF_LEVELS picks the sign-offs; the base database is always rebuilt, since the
-# ECO starts from it. The own checks run whatever the verdict, so that one failure does not hide another.
-SIGNOFF_LEVELS ?= $(TOP) $(TOP)_eco1
+# Every level from a clean checkout: the release 1.3 design to GDS with its sign-off, functional ECO 1 on that
+# database with its own, and the derivative at 32 containers with its own. SIGNOFF_LEVELS picks the sign-offs; the
+# base database is rebuilt whenever the base or the ECO is picked, since the ECO starts from it. The own checks run
+# whatever the verdict, so that one failure does not hide another.
+SIGNOFF_LEVELS ?= $(TOP) $(TOP)_eco1 $(TOP)_c32
 
 signoff:
-	rm -rf $(BUILD) $(BUILD)_eco1
-	$(MAKE) gds
 	@status=0; \
+	if [[ " $(SIGNOFF_LEVELS) " == *" $(TOP) "* || " $(SIGNOFF_LEVELS) " == *" $(TOP)_eco1 "* ]]; then \
+	  rm -rf $(BUILD) $(BUILD)_eco1; \
+	  $(MAKE) gds || exit 1; \
+	fi; \
 	if [[ " $(SIGNOFF_LEVELS) " == *" $(TOP) "* ]]; then \
 	  signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) \
 	    > $(BUILD)/signoff.log 2>&1 || status=$$?; \
@@ -242,6 +249,9 @@ signoff:
 	fi; \
 	if [[ " $(SIGNOFF_LEVELS) " == *" $(TOP)_eco1 "* ]]; then \
 	  $(MAKE) signoff-eco1 || status=1; \
+	fi; \
+	if [[ " $(SIGNOFF_LEVELS) " == *" $(TOP)_c32 "* ]]; then \
+	  $(MAKE) signoff-c32 || status=1; \
 	fi; \
 	exit $$status
 
