@@ -913,6 +913,266 @@ nets_rerouted     1,300     about 1,190 nets with a pin on a new or changed
                             cell, and one net for each repair cell
 ================= ========= ====================================================
 
+Derivative at 32 containers
+---------------------------
+
+Release 1.5 builds the block at the size that the statement of work plans, as
+the level ``genoa_phv_c32``. Its RTL is that of release 1.3 with
+``NUM_CONTAINERS`` at 32 and the patches of release 1.4, so it has the register
+map of 1.4, and ``ERR_SELECT`` reads 0 because no select can reach N. It has
+ten macros (eight vector banks and two head banks) and eighteen SRAM clock
+pins, and parser lanes 12 to 15 carry containers. The figures below come from
+the first synthesis, floorplan and placement of the derivative (commit
+88c11da, with the outline held at the size derived below). Those of release
+1.3 come from run ``signoff_release_1_3`` and from its layout as rebuilt in
+run ``signoff_release_1_4``. Both known risks of this size (statement of work,
+Known risks), the gather into the crossbar and the clock insertion delay, are
+budgeted here.
+
+Cell count at 32
+~~~~~~~~~~~~~~~~
+
+================== ================ ============== ==========
+Stage              N = 32           N = 24         Ceiling
+================== ================ ============== ==========
+synthesis          67,472           54,791         100,000
+placement          75,897           61,478         100,000
+end of the flow    measured in the  66,277         100,000
+                   run record
+================== ================ ============== ==========
+
+Synthesis gives 15,010 registers (the ten macros included) and 10,309.8 um2 of
+standard cells, with SLVT at 1.6% of cells (60,649 RVT, 5,770 LVT, 1,053
+SLVT). Placement adds 3,021 port buffers and inverters and 5,404 cells of
+global placement and repair, and leaves SLVT at 0.3%. On release 1.3 the count
+grew by 7.8% from placement to the end of the flow, mostly with clock and hold
+buffers. The same growth would give about 81,800 cells at 32, 18% under the
+ceiling, an estimate until the final run.
+
+Outline at 32
+~~~~~~~~~~~~~
+
+The floorplan script sizes the core as for the base (Core and macros). The
+cells take 11,403.3 um2 once the 15,000 flops are swapped to scan flops, and
+the macros 8 x 280.9 + 2 x 1,556.1 = 5,359.4 um2. The script counts the taps
+as 610 rows of about 7.3 taps, 4,442 x 0.029 = 130 um2. At 48% the
+16,892 um2 need a core of 35,192 um2, 164.5 um high at 1.3:1. Rounded up to
+610 rows of 0.270 um and 3,965 sites of 0.054 um, the core is
+214.110 x 164.700 um (35,263.9 um2). The tap step then placed 1,792 taps and
+1,576 end caps (98 um2). The die adds 2.808 um at the sides and 2.160 um at
+top and bottom.
+
+========================= ============================ ============================
+Figure                    N = 32                       N = 24
+========================= ============================ ============================
+cells with scan flops     11,403.3 um2                 9,533.8 um2
+macros                    5,359.4 um2 (10)             4,797.6 um2 (8)
+core                      214.110 x 164.700 um         197.964 x 152.280 um
+die                       219.726 x 169.020 um         203.580 x 156.600 um
+die area                  37,138.1 um2                 31,880.6 um2
+utilization, start        47.9%                        47.9%
+utilization, placed       49.9%                        49.8%
+========================= ============================ ============================
+
+The die is 16.5% larger than at 24 and 1,262 um2 (3.3%) under the
+specification's bound of 38,400 um2.
+
+Macro placement at 32
+~~~~~~~~~~~~~~~~~~~~~
+
+The base's scripts place the ten macros from the new outline without a change.
+The parser enters at the west edge and writes each beat across the whole bank
+row. The key crossbar takes the gather bus north to the key pins in the east
+60% of the north edge, and the write-back comes down from the west 40%. The
+deparse fetch and the deparser read the bank row and the head banks from the
+east and leave at the east edge above the head banks.
+
+The crossbar band is the top 36% of the core height (59 um). The bank row is
+placed below it at y = 73.44 to 107.04, since 166.86 - 0.36 x 164.70 - 33.6 =
+73.97 um is snapped down to the 2.16 um macro grid. The pairs keep the base's
+pitch of 34.992 um, so banks 0 to 5 stand at release 1.3's x positions and
+banks 6 and 7 are added east of them.
+
+===== ================ ====================== =================
+Pair  Banks (MY, R0)   Bank x                 Channel x
+===== ================ ====================== =================
+1     0, 1             18.144, 42.792         26.504 to 42.792
+2     2, 3             53.136, 77.784         61.496 to 77.784
+3     4, 5             88.128, 112.776        96.488 to 112.776
+4     6, 7             123.120, 147.768       131.480 to 147.768
+===== ================ ====================== =================
+
+All eight banks are read in the same cycle for one key word and written in the
+same cycle by one parser beat. They must therefore lie at one distance from
+the crossbar band and on one write and address bus. One row puts every read data pin
+within 35 um of the band. A second row would put four banks a further 35.6 um
+(a bank and its halos) from the band and split the address fan-out. Facing
+pairs serve two pin edges with one channel, so the row needs four channels of
+14.29 um of rows between the halos instead of eight, and it ends at
+x = 156.1. The 1.98 um gaps between pairs hold no rows. East of the row
+59.8 um remain for the deparse fetch and the deparser, against 78.6 um at 24.
+
+The head banks stand at x = 133.920 and 183.600 from y = 2.16 to 48.96,
+unrotated against the east edge of the core. With their halos and pin channels
+they take 98 x 48 um from x = 118.9. Bank 7 stands above head bank 0 and bank 6
+above its pin channel, with 22.5 um of rows between the halos, against
+13.8 um at 24. The APB and scan pins keep the south edge west of x = 116.9.
+
+The channels were laid out for the read capture and the gather register of
+each pair. In the placement the gather register lies instead at x = 102.3 to
+197.0 and y = 102.6 to 136.3, with 89% of its bits in the band and 61% east of
+the row, much as at 24. The placer thus puts the long wire on the read leg,
+which has the larger budget.
+
+Gather distance and crossbar budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each key gathers 1,024 bits in two reads of the eight banks. Each word feeds
+sixteen 16-to-1 selects, which with the final 2-to-1 form the 32-to-1 select
+of each key slot. The read data pins lie 0.06 to 9.13 um above the origin of
+each bank (y = 73.5 to 82.6), 25 to 35 um below the band. The key pins lie on
+the north edge (y = 169.02) between x = 87.9 and 219.7. From the read pins of
+bank 0 (x = 26.5) the farthest key pin lies 193.2 + 95.5 = 288.7 um away,
+against 268.8 um at 24. The key pins as placed end at x = 184.0, which gives
+252.9 um.
+
+The register-to-register lengths below were measured on the two placements,
+Manhattan, from each pin or register to every register that it drives.
+
+=============================== ============== ============== ======
+Leg                             N = 32         N = 24         Cycle
+=============================== ============== ============== ======
+read pin to gather register     225.0 um max,  203.3 um max,  2
+                                111.9 mean     111.4 mean
+gather to ``partial_q``         122.3 um max,  99.3 um max,   3
+                                50.1 mean      40.5 mean
+gather to ``key_data_q``        124.3 um max,  100.7 um max,  4
+                                65.2 mean      57.9 mean
+=============================== ============== ============== ======
+
+The budget follows Key path, SRAM timing and the ECO's distance budget. A read
+leaves 943 - 327 - 30 = 586 ps for the wire and the setup. A register leg
+leaves about 710 ps once 85 ps of skew, about 50 ps of OCV and setup
+uncertainty and about 100 ps of clock-to-output and setup are taken. A
+buffered route costs about 0.7 ps per um at SS and a gate level about 40 ps.
+Each gather bit drives 32 gates (the sixteen key slots of both words) and each
+one-hot select bit the 32 bit slices, which costs about two buffer levels
+(60 ps).
+
+================================= ======== ======== ============== ==========
+Leg                               Budget   Wire     Logic          Spare
+================================= ======== ======== ============== ==========
+read pin to gather register       586 ps   155 ps   setup, 30 ps   about 400
+gather to ``partial_q``           710 ps   85 ps    4 levels and   about 400
+                                                    fan-out, 220
+gather and ``partial_q`` to       710 ps   86 ps    5 levels and   about 360
+``key_data_q``                                      fan-out, 260
+================================= ======== ======== ============== ==========
+
+These are estimates. After placement, with ideal clocks and the macro derate,
+the worst read path has 403.6 ps of slack (bank 0 into ``gather_q[480]``),
+against 421.6 ps at 24, close to the first row. The key unit's worst endpoint
+has 84.5 ps (125.0 ps at 24). The placement report does not name that path,
+and its repair began at ``select_q[25]`` (51.5 ps), where the profile's selects
+arrive from the configuration's table rather than in the crossbar. The key
+latency stays at 5 cycles, and both spare cycles of the specification's 7 are
+kept.
+
+Pins at 32
+~~~~~~~~~~
+
+The ports do not depend on N, so the block keeps the base's 2,017 signal pins
+(west 543, north 833, east 523, south 118). At 24 ``prs_enable[15:12]`` and
+``apb_pwdata[31:29]`` drove nothing, and at 32 every one of the 2,015 pins
+that the pin placer places has a sink (``clk`` and ``rst_n`` are placed by the
+script). Lanes 12 to 15 of beats 0 and 1 write banks 6 and 7, whose pin
+columns (x = 131.5 and 147.8) lie 115 to 131 um east of the parser's port
+registers. The spans are set as in Pin density.
+
+====== ================== ===== ======= =========== ========= ===========
+Edge   Span allowed       Pins  Spacing Tracks per  Span used Tracks per
+                                        pin of a    at        pin of a
+                                        layer       placement layer, used
+====== ================== ===== ======= =========== ========= ===========
+north  key, east 60%      521   0.25 um 10.5 M5,    96.0 um   6.8 M5,
+       (131.8 um)                       7.9 M7                6.6 M7
+north  write-back, west   312   0.28 um 11.7 M5,    39.8 um   4.6 M5,
+       40% (87.9 um)                    8.8 M7                4.7 M7
+west   whole edge         543   0.31 um 13.0 M4,    90.5 um   5.8 M4,
+       (169.0 um)                       9.7 M6                6.5 M6
+east   above the head     523   0.23 um 9.5 M4,     50.9 um   3.5 M4,
+       banks (119.1 um)                 7.1 M6                3.7 M6
+south  west of the head   116   1.01 um 42.0 M5,    104.1 um  not counted
+       banks (116.9 um)                 31.5 M7
+====== ================== ===== ======= =========== ========= ===========
+
+The pin placer draws each group toward its port registers, at two tracks or
+more apart. The deparse pins are the densest (3.0 tracks on M4 at 24), and the
+parser pins, which spread over 149.8 um at 24, now use 90.5 um.
+
+Clock plan at 32
+~~~~~~~~~~~~~~~~
+
+The tree is built as for the base (Clock plan), with the base's settings. Its
+sinks are 14,916 flops on ``clk``, 94 clock gates and 18 SRAM clock pins,
+15,028 in all against 13,503 at 24 (11.3% more). The other 84 scan flops,
+three more than at 24, are on ``pclk``. Clusters of up to 24 sinks give about
+620 leaves against 560. The vector banks' clock pins lie at the top of their
+pin edges (y = 105.1 to 105.3), next to the crossbar band. Each SRAM pin keeps
+its own buffer two levels above its nearest leaf, so the four new pins add
+four buffers and do not set the latest arrival.
+
+At 24 the tree stage reached the registers at 242.7 to 326.4 ps at SS and the
+macros at 204.2 to 250.8 ps, and the final layout measured 221.9 to 314.9 ps
+with the latest register in the deparse fetch (run ``signoff_release_1_3``).
+``clk`` enters at x = 109.9 on the south edge, and the farthest corner of the
+die lies 109.9 + 169.0 = 278.9 um from it, against 258.4 um at 24 (7.9% more).
+The extra 20.5 um cost about 14 ps at 0.7 ps per um, and delay in proportion
+to the distance would add 7.9%. The estimate is therefore 340 to 352 ps at the
+tree stage and 329 to 340 ps on the final layout, against the limit of 350 ps.
+This is the tightest figure of the derivative. The clock tree stage's report
+gives the first measured figure, before routing.
+
+Every macro input asks 50 ps of hold at every corner, and there are 1,680 of
+them at 32 (8 x 144 + 2 x 264) against 1,392. The advance of the SRAM clocks
+comes out of the setup slack of the macro inputs. After placement that slack is
+129.8 ps (the parser's ``beat_q`` into the address of head bank 1), against
+199.3 ps at 24.
+
+Power grid and drop at 32
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps the base's straps and mesh (Power grid), because the derivative
+changes only the outline. At the specification's 4 and 6 mW the macros draw
+8 x 6.3 + 2 x 9.5 = 69 mA (44 mW), against 57 mA (36 mW) at 24. Each vector
+bank draws what it drew at 24 and is crossed by as many M5 straps, and the
+placement estimate's power per area grows by only 2%.
+
+============================== ====================== ======================
+Static drop after placement    N = 32                 N = 24
+============================== ====================== ======================
+power (activity 0.1, macros    105 mW                 88.3 mW
+as above)
+VDD                            10.0 mV (1.59%)        11.2 mV (1.78%)
+VSS                            9.8 mV (1.56%)         9.8 mV (1.56%)
+============================== ====================== ======================
+
+Against the limit of 12.6 mV (2% at SS) the estimate after placement leaves
+2.6 mV on VDD. The sign-off figure, taken with the workload's activity, was
+1.01% at 24 and is measured in the run record at 32.
+
+Open points at 32
+~~~~~~~~~~~~~~~~~
+
+* Clock insertion is estimated at 329 to 352 ps against 350 ps and is the
+  likeliest miss.
+* The macro inputs keep 129.8 ps of setup after placement, 69.5 ps less than
+  at 24, before the SRAM clock advance is taken out of it.
+* The gather register is not placed in the pair channels, and the crossbar
+  legs have no path report of their own at placement.
+* The cell count at the end of the flow and the final insertion, hold and
+  drop are not yet measured.
+
 Verification plan
 -----------------
 
