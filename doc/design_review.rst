@@ -906,3 +906,193 @@ the interface document by someone other than the RTL's author.
        register is listed among the patch's changed registers.
      - core_reset of the patched testbench, with one-edge pulses and a packet
        waiting; the same run fails on release 1.3's RTL.
+
+Derivative at 32 containers
+---------------------------
+
+The specification's section on the derivative at 32 containers was given with
+the statement of work and the derivative's limits to a fresh reviewer, who
+recomputed its budgets and worked its floorplan, clock and power figures. Each
+row has its fix in that section. The cell counts, the outline, the macro
+placement, the gather geometry, the pin totals, the mapping of lanes 12 to
+15, ``ERR_SELECT`` reading 0, the clock sink counts and distances, the macro
+input counts, the macro currents and the drop percentages were worked without
+a fault. The trial runs c32_trial_1 to c32_trial_3 gave the measured figures
+in the fixes. The final run, ``signoff_release_1_5``, has not been made, so
+every row that names it is open until then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - The macro inputs had no budget. The SRAM clock advance was to come out
+       of their 129.8 ps of setup slack after placement, but its size was
+       not given, and at 24 it ran 38 to 122 ps, before 5% OCV. Each of the
+       1,680 inputs needs 50 ps of hold and 8 ps of uncertainty at FF, where
+       the advance shrinks, and a hold buffer costs about twice its FF delay
+       at SS. Lanes 12 to 15 into banks 6 and 7 were a new long leg. The
+       SRAM setup and hold were not marked as estimates.
+     - high
+     - A macro-input budget (period, uncertainty, SRAM setup, advance, OCV,
+       clock-to-output, hold buffers at SS) leaves 588 ps for wire and
+       logic. The advance is bounded to at most 100 ps at SS and at least
+       20 ps at FF, and c32_trial_3 measured 48 to 100 and 23 to 65 ps. The
+       SRAM figures are marked as estimates. Head-byte staging beside the
+       head banks needs an RTL stage or the port registers moved, and was not
+       tried. It stays open.
+     - Global route of c32_trial_3: no macro input among the 1,000 worst
+       setup endpoints at SS (all over 173.6 ps), worst macro-input hold
+       +19.9 ps at FF. The final run's setup at SS and hold at FF over every
+       macro input on extracted parasitics, and ``make check-insertion`` for
+       the arrival at each of the 18 SRAM pins.
+   * - C2
+     - The insertion estimate of 340 to 352 ps at the tree stage passed the
+       350 ps limit with no plan to reduce it. It scaled only the extra
+       20.5 um, left out the 11.3% more sinks, did not say whether it held
+       the 5% late derate, and stated without a figure that the new SRAM
+       pins do not set the latest arrival.
+     - high
+     - The estimate is replaced by the trials' figures with the late derate
+       (346.3 ps at the tree stage and 363.7 ps at global route on
+       c32_trial_3). The latest sinks are registers behind clock gates, and
+       the SRAM pins end at 247.3 ps. The plan sets a tree-stage target of
+       320 ps, tried with gate copies, root drive and cluster size, and
+       keeps ``clk`` at the middle of the south edge (278.9 um to the
+       farthest corner against 304.2 um from the east or west). The
+       reduction's outcome is not yet known.
+     - Tree stage and global route of the run that carries the reduction,
+       latest arrival at SS over all 15,028 sinks. ``make check-insertion``
+       on the final run, over every sink including the 18 SRAM pins.
+   * - C3
+     - The key unit's worst endpoint had 84.5 ps after placement with ideal
+       clocks, less than the register leg's deduction of 85 ps skew and
+       about 20 ps OCV, against "about 360 to 400 ps spare". The path was
+       not named, the select path had no budget row, and no stage margin was
+       applied.
+     - high
+     - The worst key unit path is the select path from ``profile1_q``
+       through the configuration's profile table to ``select_q``, which
+       crosses the bank row. It has its own row (about 270 ps spare as
+       estimated) and a table of measured slacks per leg. The flow's stage
+       margin is applied at global route (90 ps for data), and the key
+       unit's worst endpoint clears it by 58.4 ps on c32_trial_3. Binding
+       the profile table beside the crossbar was not tried and stays open.
+     - Global route of c32_trial_3: key unit worst 148.4 ps at
+       ``select_q[36]``, and no ``gather_q``, ``partial_q`` or
+       ``key_data_q`` endpoint among the 1,000 worst. The final run's setup
+       at SS on the same endpoints, and ``make check-margins``.
+   * - C4
+     - The read leg was charged no skew or OCV while the register legs were,
+       and the section said the long wire falls on the read leg "which has
+       the larger budget", while 586 ps is less than 710 ps. Its slack rested
+       on the SRAM read time from the typical view but read as measured.
+     - medium
+     - Every leg is charged 30 ps uncertainty, 85 ps skew and about 20 ps
+       OCV, which gives 481 ps for a read leg and 708 ps for a register leg.
+       The sentence now says the read leg has the smaller budget. Figures
+       from the SRAM views are marked as estimates.
+     - Global route of c32_trial_3, propagated clocks and OCV: no read path
+       into ``gather_q`` among the 1,000 worst endpoints. The final run's
+       setup at SS on bank 0 into ``gather_q[480]``.
+   * - C5
+     - There was no congestion estimate for the band or the bank row. At
+       least 512 gather nets cross each vertical cut of the 59 um band
+       (about 24% of its M4 and M6 tracks), and 768 write bits pass bank
+       pair 1, against about 525 free M6 tracks over the row. The parser
+       pins were packed into 90.5 um against 149.8 um at 24.
+     - medium
+     - The section gives a track budget of the band and the row, and states
+       that the write bus must run below the row or through the band. The
+       router places it, and a route guide for it was not tried. The
+       parser pins use 83.9 um on c32_trial_3, about the height from below
+       the row to its top. The trials' congestion is entered.
+     - Global route of c32_trial_3: tightest gcell 106% at (155.0, 70.7),
+       0.4% of the die above 100%, no overflow after repair. The final
+       run's global-route congestion map around the bank row, the west edge
+       and the band.
+   * - C6
+     - The deparser's running byte offset, one of the three risks in the
+       statement of work, was left out while the strip east of the row
+       shrinks from 78.6 to 59.8 um. The deparse fetch's read leg from bank 0
+       (130 um or more) had no budget.
+     - medium
+     - The introduction names all three risks. A new subsection gives the
+       strip's cell density (40.9% on c32_trial_3 against 47.7% on release
+       1.3's rebuilt layout) and budget rows for the deparse fetch's read
+       leg and the byte-offset loop (about 330 ps spare each).
+     - Placement of c32_trial_3: worst read path is the deparse fetch's at
+       396.4 ps. Global route of c32_trial_3: neither leg among the 1,000
+       worst endpoints. The final run's setup at SS on the packer's
+       ``offset`` and ``rotation`` and on the deparse fetch's read
+       registers.
+   * - C7
+     - The output legs did not show how the larger insertion enters the port
+       budgets. Unless the external clock gets the same latency, the deparse
+       output keeps about 58 ps, and the key output loses the growth.
+     - medium
+     - The constraints count the port delays from the clock arrival of the
+       register nearest to the mean of all registers, so insertion cancels
+       from every port leg. A leg loses only its register's offset from the
+       mean (up to 47 ps) and 17.5 ps of OCV. Rows for the key and deparse
+       outputs give 423.5 and 333.5 ps inside the block.
+     - Port registers within 22.9 ps of the mean at the tree stage and
+       29.6 ps at global route on c32_trial_3. The final run's port budgets
+       on ``dp_*`` and ``key_*`` in sign-off.
+   * - C8
+     - The key pins take the east 60% of the north edge while the bank row
+       is anchored west, so the farthest read pin lies 288.7 um from a key
+       pin (about 233 um with the span centred over the row). The read pins
+       lie 25 to 35 um from the band, where banks mirrored in y would bring
+       them within about 10 um. The channels were argued for the gather
+       register, which is not placed or bound there.
+     - medium
+     - The channel argument for the gather register is dropped. The centred
+       key span and the mirrored banks were not tried, because the outline
+       and the pin plan follow the base so that the derivative's floorplan
+       keeps release 1.3's method. Both are listed as open.
+     - None yet. A trial of each variant would compare the read-leg and
+       gather-leg lengths and worst slacks at placement.
+   * - C9
+     - The VDD drop fell from 11.2 to 10.0 mV although power rose 18.9% and
+       the die 16.5%. The worst location was not given, and the section did
+       not say how the 2% is shared with the chip.
+     - low
+     - The section explains the figure by the power per area (up 2%) on an
+       unchanged mesh, and adds c32_trial_3 (8.84 mV at 104 mW), which shows
+       a spread of 1.2 mV between placements. The block takes its own
+       sign-off drop and the chip the rest of the 2%. The placement estimate
+       does not give the location, so it is left to sign-off.
+     - The final run's static drop at SS in the sign-off power group, with
+       the workload's activity and 4 and 6 mW per macro.
+   * - C10
+     - The "used" columns of the pin table did not follow from span and
+       count with pins alternating between two layers, and gave more tracks
+       on M6 than on M4.
+     - low
+     - The table states the pins per layer (56 to 60% on the lower layer)
+       and is recomputed from the placement of c32_trial_3. The text says
+       that the pins stand two tracks apart in clusters, so the figures are
+       room per pin.
+     - Pin placement in sign-off and the read-back of the views on the final
+       run.
+   * - C11
+     - Smaller figures were unsupported: the SLVT fall from 1.6% to 0.3%, a
+       buffer level at 30 ps against 40 ps per gate level, synthesis figures
+       other than the limits', the starting utilization with estimated taps,
+       the count against the statement of work's 50,000, and a key latency
+       of 5 at 32 with no run.
+     - low
+     - Repair swaps threshold voltage both ways, and the SLVT share after
+       placement was 0.3% and 1.3% on two runs. Buffer and gate levels are
+       given apart. The limits' figures come from the frozen RTL without the
+       ECO's 17 registers. The start is 47.8% with the taps as placed. The
+       count is stated against both 50,000 and the ceiling, and the latency
+       cites ``make bench-sizes`` at N = 32.
+     - ``make check-slvt`` and ``make check-key-latency`` on the final run,
+       the latter from the derivative's workload run.

@@ -923,11 +923,14 @@ map of 1.4, and ``ERR_SELECT`` reads 0 because no select can reach N. It has
 ten macros (eight vector banks and two head banks) and eighteen SRAM clock
 pins, and parser lanes 12 to 15 carry containers. The figures below come from
 the first synthesis, floorplan and placement of the derivative (commit
-88c11da, with the outline held at the size derived below). Those of release
-1.3 come from run ``signoff_release_1_3`` and from its layout as rebuilt in
-run ``signoff_release_1_4``. Both known risks of this size (statement of work,
-Known risks), the gather into the crossbar and the clock insertion delay, are
-budgeted here.
+88c11da, with the outline held at the size derived below) and from the trial
+runs c32_trial_1 to c32_trial_3 on the fixed outline. Those of release 1.3
+come from run ``signoff_release_1_3`` and from its layout as rebuilt in run
+``signoff_release_1_4``. The statement of work (Known risks) names three risks
+of this size: the gather into the crossbar, the deparser's running byte
+offset and the clock insertion delay. Each is budgeted below. Every figure
+that rests on the typical-only SRAM views (SRAM paths, macro power and drop)
+is an estimate, and so is every figure taken before extraction.
 
 Cell count at 32
 ~~~~~~~~~~~~~~~~
@@ -937,17 +940,28 @@ Stage              N = 32           N = 24         Ceiling
 ================== ================ ============== ==========
 synthesis          67,472           54,791         100,000
 placement          75,897           61,478         100,000
-end of the flow    measured in the  66,277         100,000
-                   run record
+global route       83,728           65,899         100,000
+                   (c32_trial_3)
+end of the flow    final run        66,277         100,000
 ================== ================ ============== ==========
 
 Synthesis gives 15,010 registers (the ten macros included) and 10,309.8 um2 of
 standard cells, with SLVT at 1.6% of cells (60,649 RVT, 5,770 LVT, 1,053
-SLVT). Placement adds 3,021 port buffers and inverters and 5,404 cells of
-global placement and repair, and leaves SLVT at 0.3%. On release 1.3 the count
-grew by 7.8% from placement to the end of the flow, mostly with clock and hold
-buffers. The same growth would give about 81,800 cells at 32, 18% under the
-ceiling, an estimate until the final run.
+SLVT). The specification's limits give 14,983 flops and 10,313 um2, taken from
+a synthesis of the frozen RTL at 32, which lacks the 17 registers of the
+functional ECO. The two area figures come from separate syntheses and differ
+by 0.03%. Placement adds 3,021 port buffers and inverters and 5,404 cells of
+global placement and repair. Repair also changes the threshold voltage of
+cells in both directions (8,212 such swaps on c32_trial_3), so the SLVT share
+after placement moves from run to run: 0.3% on the first placement and 1.3%
+on c32_trial_3, both far under the specification's 35%.
+
+The statement of work plans about 50,000 placed cells at 32. The count after
+placement is 52% above that plan and 24% under the ceiling, which is the
+figure that the limits hold. At global route c32_trial_3 has 83,728 cells,
+16% under the ceiling. At 24 the count grew by 0.6% from global route
+(65,899 on the rebuilt layout) to the end of the flow, which would give about
+84,200 cells at 32, an estimate until the final run.
 
 Outline at 32
 ~~~~~~~~~~~~~
@@ -959,8 +973,9 @@ as 610 rows of about 7.3 taps, 4,442 x 0.029 = 130 um2. At 48% the
 16,892 um2 need a core of 35,192 um2, 164.5 um high at 1.3:1. Rounded up to
 610 rows of 0.270 um and 3,965 sites of 0.054 um, the core is
 214.110 x 164.700 um (35,263.9 um2). The tap step then placed 1,792 taps and
-1,576 end caps (98 um2). The die adds 2.808 um at the sides and 2.160 um at
-top and bottom.
+1,576 end caps (98 um2), so the starting utilization is 47.8% and not the
+47.9% of the sizing. The die adds 2.808 um at the sides and 2.160 um at top
+and bottom.
 
 ========================= ============================ ============================
 Figure                    N = 32                       N = 24
@@ -970,7 +985,7 @@ macros                    5,359.4 um2 (10)             4,797.6 um2 (8)
 core                      214.110 x 164.700 um         197.964 x 152.280 um
 die                       219.726 x 169.020 um         203.580 x 156.600 um
 die area                  37,138.1 um2                 31,880.6 um2
-utilization, start        47.9%                        47.9%
+utilization, start        47.8% (taps as placed)       47.9%
 utilization, placed       49.9%                        49.8%
 ========================= ============================ ============================
 
@@ -1004,13 +1019,15 @@ Pair  Banks (MY, R0)   Bank x                 Channel x
 
 All eight banks are read in the same cycle for one key word and written in the
 same cycle by one parser beat. They must therefore lie at one distance from
-the crossbar band and on one write and address bus. One row puts every read data pin
-within 35 um of the band. A second row would put four banks a further 35.6 um
-(a bank and its halos) from the band and split the address fan-out. Facing
-pairs serve two pin edges with one channel, so the row needs four channels of
-14.29 um of rows between the halos instead of eight, and it ends at
-x = 156.1. The 1.98 um gaps between pairs hold no rows. East of the row
-59.8 um remain for the deparse fetch and the deparser, against 78.6 um at 24.
+the crossbar band and on one write and address bus. One row puts every read
+data pin within 35 um of the band. A second row would put four banks a
+further 35.6 um (a bank and its halos) from the band and split the address
+fan-out. Facing pairs serve two pin edges with one channel, so the row needs
+four channels of 14.29 um of rows between the halos instead of eight, and it
+ends at x = 156.1. The channels hold the read capture, the hold buffers and
+the write multiplexers of each pair. The 1.98 um gaps between pairs hold no
+rows. East of the row 59.8 um remain for the deparse fetch and the deparser,
+against 78.6 um at 24.
 
 The head banks stand at x = 133.920 and 183.600 from y = 2.16 to 48.96,
 unrotated against the east edge of the core. With their halos and pin channels
@@ -1018,11 +1035,18 @@ they take 98 x 48 um from x = 118.9. Bank 7 stands above head bank 0 and bank 6
 above its pin channel, with 22.5 um of rows between the halos, against
 13.8 um at 24. The APB and scan pins keep the south edge west of x = 116.9.
 
-The channels were laid out for the read capture and the gather register of
-each pair. In the placement the gather register lies instead at x = 102.3 to
-197.0 and y = 102.6 to 136.3, with 89% of its bits in the band and 61% east of
-the row, much as at 24. The placer thus puts the long wire on the read leg,
-which has the larger budget.
+Nothing binds the gather register. The placer puts it at x = 102.3 to 197.0
+and y = 102.6 to 136.3, with 89% of its bits in the band and 61% east of the
+row, much as at 24. The long wire of the gather therefore falls on the read
+leg, which has the smaller budget (Gather distance and crossbar budget).
+
+The outline, the row and the pin spans follow the base, so that the
+derivative's floorplan is made by release 1.3's scripts and method. Two
+variants that would shorten the gather were not tried for that reason. With
+the key pin span centred over the bank row, the farthest read pin would lie
+about 233 um from a key pin, against 288.7 um. With the vector banks mirrored
+in y, the read pins would lie within about 10 um of the band, against 25 to
+35 um. Both stay open.
 
 Gather distance and crossbar budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1050,33 +1074,219 @@ gather to ``key_data_q``        124.3 um max,  100.7 um max,  4
                                 65.2 mean      57.9 mean
 =============================== ============== ============== ======
 
-The budget follows Key path, SRAM timing and the ECO's distance budget. A read
-leaves 943 - 327 - 30 = 586 ps for the wire and the setup. A register leg
-leaves about 710 ps once 85 ps of skew, about 50 ps of OCV and setup
-uncertainty and about 100 ps of clock-to-output and setup are taken. A
-buffered route costs about 0.7 ps per um at SS and a gate level about 40 ps.
-Each gather bit drives 32 gates (the sixteen key slots of both words) and each
+The budget follows Key path, SRAM timing and the ECO's distance budget, and
+every leg is charged the same terms at SS: 30 ps of setup uncertainty, 85 ps
+of skew and about 20 ps of OCV on the clock paths. A read leg then leaves
+943 - 327 - 30 - 85 - 20 = 481 ps for the wire and the setup, where 327 ps is
+the SRAM's read time with the slow-corner derate (an estimate). A register
+leg leaves 943 - 30 - 85 - 20 - 100 = 708 ps once about 100 ps of
+clock-to-output and setup are taken. A buffered route costs about 0.7 ps per
+um at SS, a logic gate level about 40 ps and a buffer level about 30 ps. Each
+gather bit drives 32 gates (the sixteen key slots of both words) and each
 one-hot select bit the 32 bit slices, which costs about two buffer levels
 (60 ps).
 
-================================= ======== ======== ============== ==========
-Leg                               Budget   Wire     Logic          Spare
-================================= ======== ======== ============== ==========
-read pin to gather register       586 ps   155 ps   setup, 30 ps   about 400
-gather to ``partial_q``           710 ps   85 ps    4 levels and   about 400
-                                                    fan-out, 220
-gather and ``partial_q`` to       710 ps   86 ps    5 levels and   about 360
-``key_data_q``                                      fan-out, 260
-================================= ======== ======== ============== ==========
+================================= ======== ========== ================= ==========
+Leg                               Budget   Wire       Logic             Spare
+================================= ======== ========== ================= ==========
+read pin to gather register       481 ps   155 ps     setup, 30 ps      about 300
+gather to ``partial_q``           708 ps   85 ps      4 levels and      about 400
+                                                      fan-out, 220
+gather and ``partial_q`` to       708 ps   86 ps      5 levels and      about 360
+``key_data_q``                                        fan-out, 260
+``profile1_q`` through the        708 ps   160 ps     profile fan-out   about 270
+profile table to ``select_q``              (230 um)   and 16-to-1
+                                                      select, 7 levels,
+                                                      280
+================================= ======== ========== ================= ==========
 
-These are estimates. After placement, with ideal clocks and the macro derate,
-the worst read path has 403.6 ps of slack (bank 0 into ``gather_q[480]``),
-against 421.6 ps at 24, close to the first row. The key unit's worst endpoint
-has 84.5 ps (125.0 ps at 24). The placement report does not name that path,
-and its repair began at ``select_q[25]`` (51.5 ps), where the profile's selects
-arrive from the configuration's table rather than in the crossbar. The key
-latency stays at 5 cycles, and both spare cycles of the specification's 7 are
-kept.
+The select path starts at ``profile1_q`` in the key unit, reads the
+configuration's profile table (1,280 flops) and ends at ``select_q``, whose 80
+bits fan out to the bit slices. On c32_trial_3 the placer put the table below
+the bank row (x = 69.7 to 111.8, y = 14.8 to 67.0) and ``select_q`` above it
+(x = 86.1 to 190.2, y = 106.7 to 147.2), so the path crosses the row. Binding
+the table beside the crossbar was not tried.
+
+The measured slacks below are setup at SS. Placement times with ideal clocks
+and the derates, global route with propagated clocks. A path that is not
+among the 1,000 worst endpoints at global route has more than 173.6 ps there.
+
+================================= ========================= =========================
+Leg                               Placement                 Global route, c32_trial_3
+================================= ========================= =========================
+read pin to gather register       403.6 ps (c32_trial_1,    over 173.6 ps
+                                  bank 0 into
+                                  ``gather_q[480]``)
+gather to ``partial_q`` and       not reported apart        over 173.6 ps
+``key_data_q``
+``profile1_q`` to ``select_q``    51.5 ps at
+                                  ``select_q[25]`` before   148.4 ps
+                                  repair (first placement)  (``select_q[36]``)
+key unit, worst endpoint          84.5 ps (c32_trial_1),    148.4 ps
+                                  104.2 ps (c32_trial_3)
+================================= ========================= =========================
+
+The select path measures well below its estimate and is the key unit's worst
+path on every run. Its logic estimate is therefore not relied on, and the path
+is judged on the measured figure at each stage. The flow applies its stage
+margins (implementation flow, Stage margins) at global route, where the data
+margin is 90 ps, and the key unit's worst endpoint clears it by 58.4 ps on
+c32_trial_3. The placement margin of 295 ps is printed only, and no final run
+of the base met it either. The key latency stays at 5 cycles, the figure of
+the bench at N = 32 (``make bench-sizes``, commit b60494e), and both spare
+cycles of the specification's 7 are kept. The derivative's own figure comes
+from its bench on the final run.
+
+Macro inputs at 32
+~~~~~~~~~~~~~~~~~~
+
+Every macro input asks 50 ps of hold at every corner, and there are 1,680 of
+them at 32 (8 x 144 + 2 x 264) against 1,392. The SRAM setup of 75 ps and read
+time of 327 ps are the view's typical values with the slow-corner derate of
+1.5, and the hold of 50 ps is the view's value at every corner. All three are
+estimates.
+
+Each SRAM clock pin is driven by its own buffer, which taps the tree two
+levels above the leaf nearest to the macro (Clock plan). That tap sets the
+advance of the macro clock over the registers that launch into it. The plan
+bounds the advance to at most 100 ps at SS and at least 20 ps at FF. On
+c32_trial_3 the tree stage reached the macros 48 to 100 ps before the mean
+register arrival at SS (195.0 to 247.3 ps against 295.1 ps), and 23 to 65 ps
+before it at FF (113.3 to 154.9 ps against 178.2 ps).
+
+The setup budget of a register into a macro input at SS is as follows.
+
+============================================ ==========
+Term                                         ps
+============================================ ==========
+period                                       943
+setup uncertainty                            -30
+SRAM setup with derate (estimate)            -75
+SRAM clock advance, at most                  -100
+OCV, clock paths and data                    -50
+clock-to-output                              -60
+hold buffers at SS                           -40
+left for wire and logic                      588
+============================================ ==========
+
+Hold at FF needs 50 ps and 8 ps of uncertainty, less the advance at FF and
+the path's own delay. A hold buffer costs about twice its FF delay at SS,
+which is why the table reserves 40 ps. The longest legs into macro inputs are
+the parser's ``beat_q`` into the address of head bank 1 (far south-east,
+about 220 um, 155 ps of wire) and lanes 12 to 15 into banks 6 and 7, whose
+pin columns lie 115 to 131 um east of the parser's port registers (about
+160 um, 112 ps). Both leave more than 400 ps of the 588 ps for logic.
+
+========================================== ==================== =======================
+Figure                                     Run                  Result
+========================================== ==================== =======================
+setup into a macro input, placement        c32_trial_1          129.8 ps (``beat_q``
+                                                                into head bank 1)
+same path, placement                       c32_trial_3          217.9 ps
+setup into a macro input, global route     c32_trial_3          over 173.6 ps
+hold at a macro input, FF, global route    c32_trial_3          19.9 ps (bank 2,
+                                                                ``wdata_in[36]``)
+========================================== ==================== =======================
+
+Staging the head bytes next to the head banks would shorten the first leg,
+but it needs another register stage in the RTL or the port registers moved
+off their strip, and was not tried.
+
+Deparse strip at 32
+~~~~~~~~~~~~~~~~~~~
+
+East of the row the strip shrinks from 78.6 to 59.8 um while the packing
+logic grows with N. Cell area over the strip's area above the head banks
+(x = 157 um to the core edge, y above 50 um) is 40.9% on the
+placement of c32_trial_3, against 47.7% on release 1.3's rebuilt layout, so
+the placer moved part of the deparse logic west of the strip rather than
+packing it denser.
+
+The deparse fetch reads bank 0 (x = 26.5) into the strip (x = 157 and more),
+130 um or more with the vertical run, and the packer's running byte offset
+(``offset`` and ``rotation`` of the packer) is the only one-cycle loop of the
+block (Deparser).
+
+================================= ======== ========== ================= ==========
+Leg                               Budget   Wire       Logic             Spare
+================================= ======== ========== ================= ==========
+bank 0 to the deparse fetch       481 ps   120 ps     setup, 30 ps      about 330
+                                           (170 um)
+running byte offset and           708 ps   15 ps      add and select,   about 330
+rotation                                              9 levels, 360
+================================= ======== ========== ================= ==========
+
+On c32_trial_3 the worst path from a macro at placement is the deparse
+fetch's (bank 0 ``rdata_out[16]`` into ``g_buffer[0].second_q[16]``,
+396.4 ps). At global route neither leg is among the 1,000 worst endpoints
+(over 173.6 ps). The deparse output holds a worst endpoint at global route on every trial
+(Port budgets at 32).
+
+Port budgets at 32
+~~~~~~~~~~~~~~~~~~
+
+The port delays count from the clock arrival of the register nearest to the
+mean arrival of all registers (Port budgets), so the insertion delay cancels
+from every port leg and its growth at 32 costs nothing there. A port leg
+loses only the offset of its own register from that mean, up to 47 ps, and
+the OCV of its clock path, 17.5 ps. The legs at 32 are therefore those of the
+base.
+
+=============== ========== ============= ===================================
+Leg             Budget     Left inside   Measured offset of port registers
+=============== ========== ============= ===================================
+key outputs     425 ps     423.5 ps      22.9 ps at the tree stage and
+deparse outputs 515 ps     333.5 ps      29.6 ps at global route, over
+                                         1,927 port registers (c32_trial_3)
+=============== ========== ============= ===================================
+
+On c32_trial_1 the deparse output's skid registers (``skid_valid``,
+``beat_ready``) were placed 80 um west of the ``dp_ready`` pin, beside the
+packer, and the clock-gate enable that ``dp_ready`` reaches kept 38.8 ps at
+global route against its 50 ps margin. From c32_trial_2 the registers that
+``dp_ready`` reaches through up to six gate levels join the east strip of the
+pin's registers (``floorplan(port_logic)``), and that enable keeps 84.0 ps on
+c32_trial_3. The worst data endpoint of c32_trial_3 is ``dp_ready`` into
+``beat_ready`` at 86.5 ps, 3.5 ps short of the 90 ps margin. At placement the
+worst key output keeps 178.8 ps (``key_slot[3]``).
+
+Routing at 32
+~~~~~~~~~~~~~
+
+Every key slot needs every gather bit, so at least 512 gather nets cross each
+vertical cut of the band. A parser beat writes 512 data and 512 mask bits
+across the row, so 768 bits pass bank pair 1 eastward. The macros block the
+layers up to M4, and M5 and M7 run vertically.
+
+============================== ========== =================== =============
+Cut                            Height     Horizontal tracks   Bits to pass
+============================== ========== =================== =============
+crossbar band                  59 um      1,229 M4, 922 M6    512 (24%)
+bank row                       33.6 um    525 M6              768
+============================== ========== =================== =============
+
+The write bus does not fit over the row on M6 alone, so most of it must run
+below the row, where there are no macros west of x = 118.9, or through the
+band. The flow does not guide it, and the router places it. The parser pins,
+which spread over 149.8 um at 24, use 83.9 um (y = 25.5 to 109.3) on
+c32_trial_3, which is about the height from below the row to its top.
+
+========================== ========================= ===========================
+Congestion                 c32_trial_1, placement    c32_trial_3, global route
+========================== ========================= ===========================
+tightest gcell             120% at (148.2, 88.9),    106% at (155.0, 70.7)
+                           beside bank 7
+die above 100%             3.5%                      0.4%
+overflow                   none                      none after repair, 737
+                                                     gcell edges over the
+                                                     adjusted capacity, all
+                                                     with free tracks
+========================== ========================= ===========================
+
+On c32_trial_3 the edges over capacity lie mostly on M6 (546 of 778
+overflowed tracks) at the east end of the row, between bank 7, the head
+banks and the deparse strip. The congestion map of the final run's global
+route is the check of this plan.
 
 Pins at 32
 ~~~~~~~~~~
@@ -1089,55 +1299,78 @@ script). Lanes 12 to 15 of beats 0 and 1 write banks 6 and 7, whose pin
 columns (x = 131.5 and 147.8) lie 115 to 131 um east of the parser's port
 registers. The spans are set as in Pin density.
 
-====== ================== ===== ======= =========== ========= ===========
-Edge   Span allowed       Pins  Spacing Tracks per  Span used Tracks per
-                                        pin of a    at        pin of a
-                                        layer       placement layer, used
-====== ================== ===== ======= =========== ========= ===========
-north  key, east 60%      521   0.25 um 10.5 M5,    96.0 um   6.8 M5,
-       (131.8 um)                       7.9 M7                6.6 M7
-north  write-back, west   312   0.28 um 11.7 M5,    39.8 um   4.6 M5,
-       40% (87.9 um)                    8.8 M7                4.7 M7
-west   whole edge         543   0.31 um 13.0 M4,    90.5 um   5.8 M4,
-       (169.0 um)                       9.7 M6                6.5 M6
-east   above the head     523   0.23 um 9.5 M4,     50.9 um   3.5 M4,
-       banks (119.1 um)                 7.1 M6                3.7 M6
-south  west of the head   116   1.01 um 42.0 M5,    104.1 um  not counted
-       banks (116.9 um)                 31.5 M7
-====== ================== ===== ======= =========== ========= ===========
+The pin placer puts 56 to 60% of each group on the lower layer and the rest
+on the upper, in step with their track pitches (0.048 and 0.064 um). The tracks per
+pin below are the span over the pins of that layer, in that layer's tracks,
+on the placement of c32_trial_3.
 
-The pin placer draws each group toward its port registers, at two tracks or
-more apart. The deparse pins are the densest (3.0 tracks on M4 at 24), and the
-parser pins, which spread over 149.8 um at 24, now use 90.5 um.
+====== ================== ===== ========= ======= =========== ========= ===========
+Edge   Span allowed       Pins  Pins per  Spacing Tracks per  Span used Tracks per
+                                layer             pin,                  pin, used
+                                                  allowed
+====== ================== ===== ========= ======= =========== ========= ===========
+north  key, east 60%      521   309 M5,   0.25 um 8.9 M5,     91.0 um   6.1 M5,
+       (131.8 um)                212 M7            9.7 M7                6.7 M7
+north  write-back, west   312   175 M5,   0.28 um 10.5 M5,    41.7 um   5.0 M5,
+       40% (87.9 um)             137 M7            10.0 M7               4.8 M7
+west   whole edge         543   322 M4,   0.31 um 10.9 M4,    83.9 um   5.4 M4,
+       (169.0 um)                221 M6            11.9 M6               5.9 M6
+east   above the head     523   314 M4,   0.23 um 7.9 M4,     62.6 um   4.2 M4,
+       banks (119.1 um)          209 M6            8.9 M6                4.7 M6
+south  west of the head   116   65 M5,    1.01 um 37.5 M5,    106.5 um  34.1 M5,
+       banks (116.9 um)          51 M7             35.8 M7               32.6 M7
+====== ================== ===== ========= ======= =========== ========= ===========
+
+The pin placer draws each group toward its port registers, so the pins stand
+in clusters at two tracks apart. That is the smallest spacing on every edge
+and layer, and the median on all but the south's M7. The figures above are
+therefore the room per pin rather than a spacing. The deparse pins are the densest group.
 
 Clock plan at 32
 ~~~~~~~~~~~~~~~~
 
-The tree is built as for the base (Clock plan), with the base's settings. Its
-sinks are 14,916 flops on ``clk``, 94 clock gates and 18 SRAM clock pins,
-15,028 in all against 13,503 at 24 (11.3% more). The other 84 scan flops,
-three more than at 24, are on ``pclk``. Clusters of up to 24 sinks give about
-620 leaves against 560. The vector banks' clock pins lie at the top of their
-pin edges (y = 105.1 to 105.3), next to the crossbar band. Each SRAM pin keeps
-its own buffer two levels above its nearest leaf, so the four new pins add
-four buffers and do not set the latest arrival.
+The tree is built as for the base (Clock plan), on M5 and above with
+non-default rules. Its sinks are 14,916 flops on ``clk``, 94 clock gates and
+18 SRAM clock pins, 15,028 in all against 13,503 at 24 (11.3% more). The
+other 84 scan flops, three more than at 24, are on ``pclk``. Clusters of up
+to 24 sinks give about 620 leaves against 560. The vector banks' clock pins
+lie at the top of their pin edges (y = 105.1 to 105.3), next to the crossbar
+band.
 
-At 24 the tree stage reached the registers at 242.7 to 326.4 ps at SS and the
-macros at 204.2 to 250.8 ps, and the final layout measured 221.9 to 314.9 ps
-with the latest register in the deparse fetch (run ``signoff_release_1_3``).
 ``clk`` enters at x = 109.9 on the south edge, and the farthest corner of the
-die lies 109.9 + 169.0 = 278.9 um from it, against 258.4 um at 24 (7.9% more).
-The extra 20.5 um cost about 14 ps at 0.7 ps per um, and delay in proportion
-to the distance would add 7.9%. The estimate is therefore 340 to 352 ps at the
-tree stage and 329 to 340 ps on the final layout, against the limit of 350 ps.
-This is the tightest figure of the derivative. The clock tree stage's report
-gives the first measured figure, before routing.
+die lies 109.9 + 169.0 = 278.9 um from it, against 258.4 um at 24. From the
+middle of the east or west edge it would lie 304.2 um, and the north edge
+carries the key and write-back pins, so the pin stays where it is.
 
-Every macro input asks 50 ps of hold at every corner, and there are 1,680 of
-them at 32 (8 x 144 + 2 x 264) against 1,392. The advance of the SRAM clocks
-comes out of the setup slack of the macro inputs. After placement that slack is
-129.8 ps (the parser's ``beat_q`` into the address of head bank 1), against
-199.3 ps at 24.
+The insertion figures below are the latest late arrival at SS, with the
+constraints' 5% late derate, over every sink.
+
+=================== ============= ============= ==================
+Run                 Tree stage    Global route  Final, extracted
+=================== ============= ============= ==================
+signoff_release_1_3 326.4 ps      335.0 ps      314.9 ps
+(N = 24)
+c32_trial_1         321.5 ps      350.0 ps      not run
+c32_trial_2         345.9 ps      366.1 ps      not run
+c32_trial_3         346.3 ps      363.7 ps      not run
+=================== ============= ============= ==================
+
+Distance alone does not explain the growth. On c32_trial_3 the latest sinks
+are registers behind clock gates, where the gate adds about 47 ps and its own
+two-level subtree about 52 ps, and the tree balances every other branch to
+them. The SRAM pins do not set the latest arrival (195.0 to 247.3 ps against
+346.3 ps for the latest register at the tree stage). On release 1.3 the final
+layout measured 6% under its global route. The same ratio on c32_trial_3
+gives about 342 ps, an estimate 8 ps under the limit of 350 ps, which makes
+insertion the tightest figure of the derivative.
+
+The plan therefore reduces the insertion rather than relying on the
+extraction. The target at the tree stage is 320 ps, so that the largest rise
+from the tree stage to global route seen on the trials (28.5 ps on
+c32_trial_1) still leaves the global route under 350 ps. The reduction is
+being tried with copies of the clock gates, a stronger root drive and the
+cluster size, and its outcome goes into the run record of the trials. The
+final run's insertion check covers every sink, the 18 SRAM pins included.
 
 Power grid and drop at 32
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1148,30 +1381,44 @@ changes only the outline. At the specification's 4 and 6 mW the macros draw
 bank draws what it drew at 24 and is crossed by as many M5 straps, and the
 placement estimate's power per area grows by only 2%.
 
-============================== ====================== ======================
-Static drop after placement    N = 32                 N = 24
-============================== ====================== ======================
-power (activity 0.1, macros    105 mW                 88.3 mW
+============================== ================= ================= ================
+Static drop after placement    N = 32, first     N = 32,           N = 24
+                               placement         c32_trial_3
+============================== ================= ================= ================
+power (activity 0.1, macros    105 mW            104 mW            88.3 mW
 as above)
-VDD                            10.0 mV (1.59%)        11.2 mV (1.78%)
-VSS                            9.8 mV (1.56%)         9.8 mV (1.56%)
-============================== ====================== ======================
+VDD                            10.0 mV (1.59%)   8.84 mV (1.40%)   11.2 mV (1.78%)
+VSS                            9.8 mV (1.56%)    9.63 mV (1.53%)   9.8 mV (1.56%)
+============================== ================= ================= ================
+
+The mesh keeps its pitch and gains M9 supply pins with the die, so the drop
+follows the power per area, which rose by 2%, rather than the total power.
+The two placements at 32 differ by 1.2 mV on VDD at about the same power, so
+the change from 24 lies within the spread between placements. The estimate
+does not report where the worst drop lies. The sign-off power group gives
+the location and the figure, with the workload's activity, on the final run.
 
 Against the limit of 12.6 mV (2% at SS) the estimate after placement leaves
-2.6 mV on VDD. The sign-off figure, taken with the workload's activity, was
-1.01% at 24 and is measured in the run record at 32.
+3.8 mV on VDD and 3.0 mV on VSS on c32_trial_3. The block takes its own
+sign-off drop from the specification's 2%, and the chip grid down to the M9
+pins takes the rest (integration notes, Power). The sign-off figure was
+1.01% at 24.
 
 Open points at 32
 ~~~~~~~~~~~~~~~~~
 
-* Clock insertion is estimated at 329 to 352 ps against 350 ps and is the
-  likeliest miss.
-* The macro inputs keep 129.8 ps of setup after placement, 69.5 ps less than
-  at 24, before the SRAM clock advance is taken out of it.
-* The gather register is not placed in the pair channels, and the crossbar
-  legs have no path report of their own at placement.
-* The cell count at the end of the flow and the final insertion, hold and
-  drop are not yet measured.
+* Clock insertion measured 363.7 ps at global route on c32_trial_3 against
+  the limit of 350 ps. The reduction to 320 ps at the tree stage is being
+  tried.
+* The worst data endpoint of c32_trial_3 (``dp_ready`` into ``beat_ready``)
+  is 3.5 ps short of the global-route margin.
+* Not tried: the key pin span centred over the row, vector banks mirrored in
+  y, the profile table bound beside the crossbar, the gather register bound
+  into the channels, head-byte staging beside the head banks and a route
+  guide for the write bus.
+* The cell count at the end of the flow, and the final insertion, advance,
+  hold, drop and key latency, are measured on the final run
+  (``signoff_release_1_5``).
 
 Verification plan
 -----------------
