@@ -36,3 +36,8 @@ proc net_layers {nets layers} {
 proc take_netlist {netlist top} {
   update_netlist -top $top $netlist
 }
+
+# the area that repair may spend for one percent of the period
+proc repair_area_price {percent} {
+  set_opt_config -area_per_period $percent
+}
