@@ -21,9 +21,10 @@ endif
 SDC_FUNC := $(firstword $(wildcard constraints/$(TOP)_func.sdc) $(BUILD)/synth/clock_only.sdc)
 SDC_SHIFT := $(wildcard constraints/$(TOP)_shift.sdc)
 
-# A second configuration names its folder of settings, read after the base's (flow/settings/FLOW_CONFIG/)
+# A second configuration names its folder of settings (flow/settings/FLOW_CONFIG/), each file read after the base
+# file of the same name
 FLOW_CONFIG ?=
-CONFIG_SETTINGS := $(if $(FLOW_CONFIG),$(sort $(wildcard flow/settings/$(FLOW_CONFIG)/*.tcl)))
+config_settings = $(if $(FLOW_CONFIG),$(wildcard $(patsubst %,flow/settings/$(FLOW_CONFIG)/%.tcl,$(1))))
 
 export TOP BUILD THREADS KIT_DIR SDC_FUNC SDC_SHIFT FLOW_CONFIG
 
@@ -79,7 +80,7 @@ $(BUILD)/synth/synth.v: $(call stamp,$(RTL) $(SDC_FUNC) $(SYNTH_SCRIPT)) $(KIT_I
 floorplan: $(BUILD)/floorplan/floorplan.odb
 
 FLOORPLAN_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/floorplan.tcl flow/floorplan.tcl flow/macros.tcl \
-  flow/pins.tcl flow/port_regions.tcl flow/writeback_region.tcl flow/units.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl $(CONFIG_SETTINGS)
+  flow/pins.tcl flow/port_regions.tcl flow/writeback_region.tcl flow/units.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl $(call config_settings,floorplan)
 
 # the environment's choice of the write-back's region, kept in a file so that a change reruns the floorplan
 $(BUILD)/floorplan/writeback_region.txt: FORCE
@@ -97,7 +98,7 @@ $(BUILD)/floorplan/floorplan.def: $(BUILD)/floorplan/floorplan.odb ;
 # global placement with the scan chains stitched
 gpl: $(BUILD)/gpl/gpl.odb
 
-GPL_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/place.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/pins.tcl $(CONFIG_SETTINGS)
+GPL_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/place.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/pins.tcl $(call config_settings,floorplan place)
 
 $(BUILD)/gpl/gpl.odb: $(call stamp,$(BUILD)/floorplan/floorplan.odb $(SDC_FUNC) $(GPL_SCRIPTS)) $(KIT_INPUTS)
 	@mkdir -p $(@D)
@@ -109,7 +110,7 @@ $(BUILD)/gpl/gpl.def $(BUILD)/gpl/$(TOP).v: $(BUILD)/gpl/gpl.odb ;
 # repair and detailed placement
 place: $(BUILD)/place/place.odb
 
-PLACE_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/place.tcl flow/place.tcl $(MARGIN_TABLE) $(CONFIG_SETTINGS)
+PLACE_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/place.tcl flow/place.tcl $(MARGIN_TABLE) $(call config_settings,place)
 
 $(BUILD)/place/place.odb: $(call stamp,$(BUILD)/gpl/gpl.odb $(SDC_FUNC) $(PLACE_SCRIPTS)) $(KIT_INPUTS)
 	@mkdir -p $(@D)
@@ -121,7 +122,7 @@ $(BUILD)/place/place.def: $(BUILD)/place/place.odb ;
 # clock tree, then repair of both modes at every corner
 cts: $(BUILD)/cts/cts.odb
 
-CTS_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/floorplan.tcl flow/settings/cts.tcl flow/cts.tcl flow/scan_order.tcl flow/clock_report.tcl $(MARGIN_TABLE) $(CONFIG_SETTINGS)
+CTS_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/floorplan.tcl flow/settings/cts.tcl flow/cts.tcl flow/scan_order.tcl flow/clock_report.tcl $(MARGIN_TABLE) $(call config_settings,floorplan cts)
 
 $(BUILD)/cts/cts.odb: $(call stamp,$(BUILD)/place/place.odb $(SDC_FUNC) $(SDC_SHIFT) $(CTS_SCRIPTS)) $(KIT_INPUTS)
 	@mkdir -p $(@D)
@@ -133,7 +134,7 @@ $(BUILD)/cts/cts.def: $(BUILD)/cts/cts.odb ;
 # global route with repair
 grt: $(BUILD)/grt/grt.odb
 
-GRT_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/route.tcl flow/grt.tcl flow/clock_report.tcl $(MARGIN_TABLE) $(CONFIG_SETTINGS)
+GRT_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/route.tcl flow/grt.tcl flow/clock_report.tcl $(MARGIN_TABLE) $(call config_settings,route)
 
 $(BUILD)/grt/grt.odb: $(call stamp,$(BUILD)/cts/cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(GRT_SCRIPTS)) $(KIT_INPUTS)
 	@mkdir -p $(@D)
@@ -145,7 +146,7 @@ $(BUILD)/grt/grt.def: $(BUILD)/grt/grt.odb ;
 # fillers and detailed route
 route: $(BUILD)/route/route.odb
 
-ROUTE_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/route.tcl flow/drt.tcl $(CONFIG_SETTINGS)
+ROUTE_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/route.tcl flow/drt.tcl $(call config_settings,route)
 
 $(BUILD)/route/route.odb: $(call stamp,$(BUILD)/grt/grt.odb $(ROUTE_SCRIPTS)) $(KIT_INPUTS)
 	@mkdir -p $(@D)
@@ -157,7 +158,7 @@ $(BUILD)/route/route.def: $(BUILD)/route/route.odb ;
 # ECO on the routed database: limits, the scan enable tree included, then timing on extracted wires
 eco: $(BUILD)/eco/eco.odb
 
-ECO_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/route.tcl flow/settings/eco.tcl flow/eco.tcl flow/clock_report.tcl $(CONFIG_SETTINGS)
+ECO_SCRIPTS := flow/common.tcl $(PNR_PROCS) flow/settings/route.tcl flow/settings/eco.tcl flow/eco.tcl flow/clock_report.tcl $(call config_settings,route eco)
 
 $(BUILD)/eco/eco.odb: $(call stamp,$(BUILD)/route/route.odb $(SDC_FUNC) $(SDC_SHIFT) $(ECO_SCRIPTS)) $(KIT_INPUTS)
 	@mkdir -p $(@D)
