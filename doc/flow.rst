@@ -863,6 +863,48 @@ abstract            views of the run             15 passed
 timing models       views of the run             51 passed, at 0 ps and at the tree's slew
 =================== ============================ ===================================================
 
+Second configuration
+--------------------
+
+The derivative at 32 containers (level ``genoa_phv_c32``, specification,
+Derivative at 32 containers) is built by the same stage scripts and make rules
+in its own folder, ``build/genoa_phv_c32``. A configuration differs from the
+base in three places:
+
+* Its source is a copy under ``src/`` in its folder, made by ``make c32-src``
+  from the frozen ``rtl/``, ``tb/`` and ``model/`` with ``eco/rtl.patch`` and
+  ``eco/bench.patch`` applied and the default of ``NUM_CONTAINERS`` set to 32.
+  The copy's ``design.json`` names the copied files and adds
+  ``+containers=32`` to every testbench run, since the testbench cannot read
+  the size from the RTL.
+* Its settings are the files of ``flow/settings/c32/``. Each base settings
+  file reads the file of the same name in the folder that ``FLOW_CONFIG``
+  names, after its own values, so a configuration holds only the values that
+  differ. A file there joins the content stamps of the stages that read the
+  base file of its name, so a change reruns the flow from the first of them.
+* Its sign-off configuration, ``signoff/genoa_phv_c32.toml``, names the copy's
+  ``design.json`` and includes the locked limits of the derivative.
+
+``make c32/STAGE`` runs any target of the base flow on the copy, with
+``BUILD``, ``FLOW_CONFIG``, the RTL list and the SRAM clock pin count of the
+checks set for it (``make c32/place``, ``make c32/gds``, ``make c32/views``).
+``make signoff-c32`` builds the level from an empty folder to GDS, runs the
+sign-off command and then ``make c32-own-checks``. ``make signoff`` runs it
+when ``SIGNOFF_LEVELS`` names ``genoa_phv_c32``. The base database is not
+rebuilt unless the base or the ECO level is also named.
+
+The own checks of the derivative are those of the base, on its own databases:
+insertion with 18 SRAM clock pins, outline, SLVT share, key latency, the RC
+correlation, the stage margins, the scan shift, the four-state run of the
+copy and the read-back of its views. The RC tables and the stage margins are
+the base's, as released with 1.3, and are not refitted for the derivative.
+
+A further configuration needs a folder under ``flow/settings/``, a source
+rule and a sign-off configuration of its own, and its folder name in a make
+fragment like ``mk/c32.mk``. The base settings must not be edited for it,
+because releases 1.3 and 1.4 rebuild from them to the final DEFs that
+``eco/start.md5`` and the run record of release 1.4 pin.
+
 Functional ECO stage
 --------------------
 
