@@ -28,6 +28,27 @@ $(ECO_SRC)/design.json: $(call stamp,$(ECO_SOURCES))
 	  design["model"] = prefix + design["model"]; \
 	  json.dump(design, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(ECO_SRC)
 
+# The directed model cases of release 1.4, run on the patched model. tests/cases/apb_registers.json stays as
+# release 1.3 has it (0x210 unmapped); eco/cases/apb_registers.json is its counterpart with ERR_SELECT mapped.
+ECO_CASES := $(sort $(wildcard eco/cases/*.json))
+
+.PHONY: eco-model-cases eco-model-cases-bad
+
+eco-model-cases: $(ECO_SRC)/design.json
+	python3 $(ECO_SRC)/model/genoa_phv_model.py $(ECO_CASES)
+
+# each model must fail the other release's register case at its first read of 0x210 (step 7)
+eco-model-cases-bad: $(ECO_SRC)/design.json
+	@mkdir -p $(ECO_BUILD)/model_cases
+	@status=0; python3 $(ECO_SRC)/model/genoa_phv_model.py tests/cases/apb_registers.json \
+	  > $(ECO_BUILD)/model_cases/base_case_on_patched.log || status=$$?; cat $(ECO_BUILD)/model_cases/base_case_on_patched.log; \
+	  test $$status -ne 0 && grep -q '^  step 7 (apb_read): pslverr False' $(ECO_BUILD)/model_cases/base_case_on_patched.log \
+	    && echo "eco-model-cases-bad: release 1.3's case fails on the patched model at the read of 0x210 as it must"
+	@status=0; python3 model/genoa_phv_model.py eco/cases/apb_registers.json \
+	  > $(ECO_BUILD)/model_cases/eco_case_on_base.log || status=$$?; cat $(ECO_BUILD)/model_cases/eco_case_on_base.log; \
+	  test $$status -ne 0 && grep -q '^  step 7 (apb_read): pslverr True' $(ECO_BUILD)/model_cases/eco_case_on_base.log \
+	    && echo "eco-model-cases-bad: release 1.4's case fails on release 1.3's model at the read of 0x210 as it must"
+
 # synthesis of the patched RTL, with the release's script and constraints
 eco-synth: $(ECO_BUILD)/synth/synth.v
 
