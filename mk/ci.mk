@@ -5,8 +5,9 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 PLACED_DEF = $(BUILD)/gpl/gpl.def
 FLOORPLAN_DEF = $(BUILD)/floorplan/floorplan.def
 
-CI_STEPS := ci-function ci-eco-function ci-gpl ci-placed ci-equivalence ci-early ci-floorplan check-floorplan-bad \
-  check-views-lef-bad check-views-timing-bad check-views-ports-bad check-views-slew-bad
+CI_STEPS := ci-function ci-eco-function eco-model-cases eco-model-cases-bad ci-c32-function ci-gpl ci-placed \
+  ci-equivalence ci-early ci-c32-early ci-floorplan check-floorplan-bad check-views-lef-bad check-views-timing-bad \
+  check-views-ports-bad check-views-slew-bad
 
 .PHONY: ci $(CI_STEPS) check-placed-bad
 
@@ -35,6 +36,17 @@ ci-eco-function:
 	$(MAKE) --no-print-directory eco-src
 	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(ECO_BUILD) --only $(ECO_CI_CHECKS) --out $(CI_OUT)/eco1_function -j $(THREADS)
 
+# the same checks on the derivative at 32 containers (release 1.5); its mutants run in the level's sign-off, as
+# the ECO's do
+C32_SIGNOFF_CONFIG := signoff/$(TOP)_c32.toml
+C32_CI_CHECKS := lock,design,bench,coverage
+
+.PHONY: ci-c32-function ci-c32-early
+
+ci-c32-function:
+	$(MAKE) --no-print-directory c32-src
+	signoff run $(C32_SIGNOFF_CONFIG) -D build=$(C32_BUILD) --only $(C32_CI_CHECKS) --out $(CI_OUT)/c32_function -j $(THREADS)
+
 # the flow through global placement
 ci-gpl: gpl
 
@@ -50,6 +62,12 @@ ci-equivalence: equivalence
 ci-early:
 	@test -f $(PLACED_DEF) || { echo "ci-early: no $(PLACED_DEF)"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_OUT)/early -j $(THREADS)
+
+# CI places only the base, so the derivative's constraints are judged on its synthesized netlist (no taps)
+ci-c32-early:
+	$(MAKE) --no-print-directory c32/synth
+	signoff run $(C32_SIGNOFF_CONFIG) -D build=$(C32_BUILD) --early $(C32_BUILD)/synth/synth.v --out $(CI_OUT)/c32_early \
+	  -j $(THREADS)
 
 ci-floorplan: $(KIT_DIR)/kit.tcl
 	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \
