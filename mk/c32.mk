@@ -76,9 +76,10 @@ C32_OWN_CHECKS := check-insertion check-outline check-slvt check-key-latency che
 c32-own-checks:
 	@status=0; \
 	for check in $(C32_OWN_CHECKS); do \
-	  case $$check in c32-*) command="$(MAKE) --no-print-directory $$check" ;; \
-	    *) command="$(C32_MAKE) $$check $(C32_CHECKS)" ;; esac; \
-	  $$command || { echo "c32-own-checks: $$check FAILED"; status=1; }; \
+	  case $$check in \
+	    c32-*) $(MAKE) --no-print-directory $$check ;; \
+	    *) $(C32_MAKE) $$check $(C32_CHECKS) ;; \
+	  esac || { echo "c32-own-checks: $$check FAILED"; status=1; }; \
 	done; \
 	test $$status -eq 0 && echo "c32-own-checks: every check passed"; exit $$status
 

@@ -33,12 +33,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched after the first global placement"
 
-# inputs that the design never reads
-[[allow]]
-what = "unread_input"
-names = ["apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "no register field reaches above bit 28: the key selects end at bit 28 and the masks at bit 23, and reserved bits ignore writes"
-
 # apb handshake
 [[crossing]]
 scheme = "synchroniser"
