@@ -59,7 +59,7 @@ c32-bench: $(C32_SRC)/design.json
 	scripts/bench.sh -n $(C32_SIZE) -r $(C32_SRC)/rtl -t $(C32_SRC)/tb -o $(C32_BUILD)/bench
 
 c32-xcheck: $(C32_SRC)/design.json
-	SIM_RUN='$(FOUR_STATE_RUN)' scripts/xcheck.sh -r $(C32_SRC)/rtl -t $(C32_SRC)/tb -o $(C32_BUILD)/xcheck
+	SIM_RUN='$(FOUR_STATE_RUN)' scripts/xcheck.sh -n $(C32_SIZE) -r $(C32_SRC)/rtl -t $(C32_SRC)/tb -o $(C32_BUILD)/xcheck
 
 c32-scan-shift:
 	$(C32_MAKE) scan-shift VERIFY_DIR=build/verify_$(C32)

@@ -1,16 +1,18 @@
 #!/usr/bin/env bash
 # Four-state run of the testbench on the RTL, in which no control output may be unknown after reset.
-# usage: SIM_RUN="COMMAND" scripts/xcheck.sh [-r RTL_DIR] [-t TB_DIR] [-o OUT_DIR] [-d]
+# usage: SIM_RUN="COMMAND" scripts/xcheck.sh [-n CONTAINERS] [-r RTL_DIR] [-t TB_DIR] [-o OUT_DIR] [-d]
 set -euo pipefail
 
 rtl_dir=rtl
 tb_dir=tb
 out_dir=build/verify/xcheck
 drop_reset=0
+containers=24
 min_clk_edges=500
 min_pclk_edges=50
-while getopts "r:t:o:d" option; do
+while getopts "n:r:t:o:d" option; do
   case $option in
+    n) containers=$OPTARG ;;
     r) rtl_dir=$OPTARG ;;
     t) tb_dir=$OPTARG ;;
     o) out_dir=$OPTARG ;;
@@ -59,7 +61,7 @@ printf '%s\n' "$rtl_dir"/*.sv models/fakeregfile_128x64.sv models/fakeram7_64x25
 log=$out_dir/xcheck.log
 status=0
 # shellcheck disable=SC2086
-timeout 600 $SIM_RUN -f "$out_dir/files.f" +test=xcheck +period_ns=0.943 > "$log" 2>&1 || status=$?
+timeout 600 $SIM_RUN -f "$out_dir/files.f" +test=xcheck +containers="$containers" +period_ns=0.943 > "$log" 2>&1 || status=$?
 
 grep -m 5 -e 'unknown' -e MISMATCH "$log" | sed 's/^/    /' || true
 counts=$(grep -Eo 'known at [0-9]+ clk edges and [0-9]+ pclk edges' "$log" || true)
