@@ -918,8 +918,9 @@ placement, the gather geometry, the pin totals, the mapping of lanes 12 to
 15, ``ERR_SELECT`` reading 0, the clock sink counts and distances, the macro
 input counts, the macro currents and the drop percentages were worked without
 a fault. The trial runs c32_trial_1 to c32_trial_3 gave the measured figures
-in the fixes. The final run, ``signoff_release_1_5``, has not been made, so
-every row that names it is open until then.
+in the fixes, and the final run, ``signoff_release_1_5``, the results at the
+end of each row. Its endpoint slacks are the checks' timing of the extracted
+final layout at SS (``make check-margins``).
 
 .. list-table::
    :header-rows: 1
@@ -950,7 +951,10 @@ every row that names it is open until then.
        setup endpoints at SS (all over 173.6 ps), worst macro-input hold
        +19.9 ps at FF. The final run's setup at SS and hold at FF over every
        macro input on extracted parasitics, and ``make check-insertion`` for
-       the arrival at each of the 18 SRAM pins.
+       the arrival at each of the 18 SRAM pins. Final run: every macro
+       input has 199.0 ps or more of setup slack (worst ``wmask_in[32]`` of
+       bank 6), sign-off's worst hold is +9.8 ps at FF on an APB input, and
+       the SRAM pins are reached at 173.4 to 259.2 ps at SS.
    * - C2
      - The insertion estimate of 340 to 352 ps at the tree stage passed the
        350 ps limit with no plan to reduce it. It scaled only the extra
@@ -968,7 +972,12 @@ every row that names it is open until then.
        reduction's outcome is not yet known.
      - Tree stage and global route of the run that carries the reduction,
        latest arrival at SS over all 15,028 sinks. ``make check-insertion``
-       on the final run, over every sink including the 18 SRAM pins.
+       on the final run, over every sink including the 18 SRAM pins. Final
+       run: clusters of 32 sinks within 50 um and no BUFx4 brought the tree
+       stage to 334.2 ps (over the 320 ps target) and global route to 355.8
+       ps; the insertion check on the extracted layout gave 200.8 to 320.7
+       ps over 14,934 sinks, under the limit. The target at the tree stage
+       stays missed.
    * - C3
      - The key unit's worst endpoint had 84.5 ps after placement with ideal
        clocks, less than the register leg's deduction of 85 ps skew and
@@ -986,7 +995,9 @@ every row that names it is open until then.
      - Global route of c32_trial_3: key unit worst 148.4 ps at
        ``select_q[36]``, and no ``gather_q``, ``partial_q`` or
        ``key_data_q`` endpoint among the 1,000 worst. The final run's setup
-       at SS on the same endpoints, and ``make check-margins``.
+       at SS on the same endpoints, and ``make check-margins``. Final run:
+       ``select_q[79]`` +167.0 ps, ``partial_q`` +221.8, ``key_data_q``
+       +190.4; no key unit endpoint loses more than its stage margin.
    * - C4
      - The read leg was charged no skew or OCV while the register legs were,
        and the section said the long wire falls on the read leg "which has
@@ -999,7 +1010,8 @@ every row that names it is open until then.
        from the SRAM views are marked as estimates.
      - Global route of c32_trial_3, propagated clocks and OCV: no read path
        into ``gather_q`` among the 1,000 worst endpoints. The final run's
-       setup at SS on bank 0 into ``gather_q[480]``.
+       setup at SS on bank 0 into ``gather_q[480]``. Final run: +400.0 ps
+       on ``gather_q[480]``, +369.7 ps on the worst gather register.
    * - C5
      - There was no congestion estimate for the band or the bank row. At
        least 512 gather nets cross each vertical cut of the 59 um band
@@ -1015,7 +1027,11 @@ every row that names it is open until then.
      - Global route of c32_trial_3: tightest gcell 106% at (155.0, 70.7),
        0.4% of the die above 100%, no overflow after repair. The final
        run's global-route congestion map around the bank row, the west edge
-       and the band.
+       and the band. Final run: after repair the global route left 896
+       overflow (601 on M6, counted after the 0.25 reserve) with its tightest
+       gcell at 107% beside bank 7 (155.0, 70.7 um) and 0.6% of the die over
+       100%; detailed routing ended with no violation, and sign-off's
+       routing and drc passed.
    * - C6
      - The deparser's running byte offset, one of the three risks in the
        statement of work, was left out while the strip east of the row
@@ -1030,7 +1046,11 @@ every row that names it is open until then.
        396.4 ps. Global route of c32_trial_3: neither leg among the 1,000
        worst endpoints. The final run's setup at SS on the packer's
        ``offset`` and ``rotation`` and on the deparse fetch's read
-       registers.
+       registers. Final run: ``rotation[0]`` +296.9 ps, the fetch's read
+       registers +347.5 ps or more. Two of them lose 92.0 and 92.7 ps from
+       global route against the 90 ps margin, on the read data net that
+       bank 0 drives straight from its pin (``signoff/pending``,
+       ``stage_margins``).
    * - C7
      - The output legs did not show how the larger insertion enters the port
        budgets. Unless the external clock gets the same latency, the deparse
@@ -1043,7 +1063,10 @@ every row that names it is open until then.
        outputs give 423.5 and 333.5 ps inside the block.
      - Port registers within 22.9 ps of the mean at the tree stage and
        29.6 ps at global route on c32_trial_3. The final run's port budgets
-       on ``dp_*`` and ``key_*`` in sign-off.
+       on ``dp_*`` and ``key_*`` in sign-off. Final run: port registers
+       within 18.2 ps of the mean at SS (limit 47.2 ps), sign-off's sdc and
+       clocks passed, and the worst ``func`` path at SS is ``dp_ready`` into
+       the skid register at +87.6 ps.
    * - C8
      - The key pins take the east 60% of the north edge while the bank row
        is anchored west, so the farthest read pin lies 288.7 um from a key
@@ -1069,7 +1092,8 @@ every row that names it is open until then.
        sign-off drop and the chip the rest of the 2%. The placement estimate
        does not give the location, so it is left to sign-off.
      - The final run's static drop at SS in the sign-off power group, with
-       the workload's activity and 4 and 6 mW per macro.
+       the workload's activity and 4 and 6 mW per macro. Final run: 0.77%
+       (4.88 mV) on VDD at vector bank 6 and 0.73% on VSS at bank 3.
    * - C10
      - The "used" columns of the pin table did not follow from span and
        count with pins alternating between two layers, and gave more tracks
@@ -1080,7 +1104,8 @@ every row that names it is open until then.
        that the pins stand two tracks apart in clusters, so the figures are
        room per pin.
      - Pin placement in sign-off and the read-back of the views on the final
-       run.
+       run. Final run: the abstract's read-back passed 15 of 15, with every
+       group on its edge and layers.
    * - C11
      - Smaller figures were unsupported: the SLVT fall from 1.6% to 0.3%, a
        buffer level at 30 ps against 40 ps per gate level, synthesis figures
@@ -1095,4 +1120,5 @@ every row that names it is open until then.
        count is stated against both 50,000 and the ceiling, and the latency
        cites ``make bench-sizes`` at N = 32.
      - ``make check-slvt`` and ``make check-key-latency`` on the final run,
-       the latter from the derivative's workload run.
+       the latter from the derivative's workload run. Final run: SLVT 1.3%
+       after placement and 13.3% at the end, key latency 5 cycles.

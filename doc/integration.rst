@@ -145,6 +145,77 @@ so its abstract is the same and its pins, outline and placement stay, apart
 from the cells of the change. Its timing models, netlist, parasitics and GDS
 are new and replace release 1.3's.
 
+Derivative at 32 containers
+---------------------------
+
+Release 1.5 delivers a second block, ``genoa_phv_c32``, with
+``NUM_CONTAINERS`` = 32 and release 1.4's register map. Its module name and
+ports are those of ``genoa_phv``, so a chip takes one or the other. Its
+figures below are from the extracted final layout of run
+``signoff_release_1_5``.
+
+============================ ============================ ============================
+Item                         ``genoa_phv`` (1.3, 1.4)     ``genoa_phv_c32`` (1.5)
+============================ ============================ ============================
+die                          211.680 x 162.810 um         219.726 x 169.020 um
+vector banks, head banks     6 and 2                      8 and 2
+parser lanes used            0 to 11                      0 to 15
+``prs_enable`` bits read     11:0                         15:0
+``apb_pwdata`` bits read     28:0                         31:0
+``ERR_SELECT``               counts selects of 24 to 31   always reads 0
+============================ ============================ ============================
+
+The pins keep the edges and layers of the base, and their spans along each
+edge follow the placement of the derivative:
+
+============= ===== ================================================= ==========
+Group         Pins  Span                                              Layers
+============= ===== ================================================= ==========
+parser        543   west edge, y = 25.452 to 109.328 um               M4, M6
+write-back    312   north edge, x = 33.040 to 74.768 um               M5, M7
+key           521   north edge, x = 87.948 to 178.956 um              M5, M7
+deparse       523   east edge, y = 51.756 to 114.320 um               M4, M6
+APB and scan  116   south edge, x = 10.384 to 116.880 um              M5, M7
+clock, reset  2     south edge, x = 107.868 to 109.884 um             M5
+============= ===== ================================================= ==========
+
+Lanes 12 to 15 of ``prs_data`` and ``prs_enable[15:12]`` carry containers 12
+to 15 and 28 to 31 on beats 0 and 1, so the parser must drive them. With all
+32 containers a key select never names an absent container, and the mask
+registers use all 32 bits of a write (interface document, Registers).
+
+``clk`` reaches the registers and SRAM clock pins of the derivative as below
+(the final stage's clock report, the port driven by a ``BUFx4_ASAP7_75t_R``).
+The insertion check over every sink at SS gave 200.8 to 320.7 ps.
+
+====== ====================== ================ ============ ================
+Corner Registers              SRAM clock pins  Mean         Port registers
+====== ====================== ================ ============ ================
+SS     226.6 to 321.2 ps      173.4 to 259.2   261.2 ps     within 18.9 ps
+TT     167.7 to 241.5 ps      132.3 to 194.5   192.6 ps     within 15.7 ps
+FF     134.2 to 197.7 ps      109.8 to 159.5   154.7 ps     within 14.6 ps
+====== ====================== ================ ============ ================
+
+``pclk`` reaches its registers in 58.6 to 71.4 ps at SS (mean 64.8 ps), 43.3
+to 53.0 at TT and 35.0 to 43.1 at FF. The port budgets and the way the chip
+balances its clock against the mean arrival are those of the base.
+
+The ten macros are estimated at 4 mW for each vector bank and 6 mW for each
+head bank, 44 mW (70 mA at 0.63 V) in all. The block's own static drop at
+SS, from its M9 pins to the cells with the workload's power and these
+estimates, is 0.77% (4.88 mV) on ``VDD`` and 0.73% (4.61 mV) on ``VSS``, so
+the chip's grid down to the block's pins may take the remaining 1.23% (7.7
+mV).
+
+The derivative's hand-off views are written and read back as the base's
+(``make c32/views``, ``make c32-views-read-back``), in
+``build/genoa_phv_c32/views``. Every one of its 2,017 signal ports has its
+arcs: with 32 containers no parser enable or APB data bit is left unread, and
+only ``scan_en`` has no arc. Against the block on its parasitics, the models
+read every input 0.2 to 15.4 ps worse at SS and every output 4.3 to 27.0 ps
+worse, with the clock ports unslewed and at the tree's largest slew at the
+port registers (48.6 ps for ``clk`` and 16.1 ps for ``pclk`` at SS).
+
 Port timing
 -----------
 

@@ -939,10 +939,9 @@ Cell count at 32
 Stage              N = 32           N = 24         Ceiling
 ================== ================ ============== ==========
 synthesis          67,472           54,791         100,000
-placement          75,897           61,478         100,000
-global route       83,728           65,899         100,000
-                   (c32_trial_3)
-end of the flow    final run        66,277         100,000
+placement          76,049           61,478         100,000
+global route       82,515           65,899         100,000
+end of the flow    82,515           66,277         100,000
 ================== ================ ============== ==========
 
 Synthesis gives 15,010 registers (the ten macros included) and 10,309.8 um2 of
@@ -958,10 +957,9 @@ on c32_trial_3, both far under the specification's 35%.
 
 The statement of work plans about 50,000 placed cells at 32. The count after
 placement is 52% above that plan and 24% under the ceiling, which is the
-figure that the limits hold. At global route c32_trial_3 has 83,728 cells,
-16% under the ceiling. At 24 the count grew by 0.6% from global route
-(65,899 on the rebuilt layout) to the end of the flow, which would give about
-84,200 cells at 32, an estimate until the final run.
+figure that the limits hold. The final run, ``signoff_release_1_5``, places
+76,049 cells and ends with 82,515, 17% under the ceiling; the count of the
+first placement (c32_trial_1) was 75,897.
 
 Outline at 32
 ~~~~~~~~~~~~~
@@ -973,8 +971,8 @@ as 610 rows of about 7.3 taps, 4,442 x 0.029 = 130 um2. At 48% the
 16,892 um2 need a core of 35,192 um2, 164.5 um high at 1.3:1. Rounded up to
 610 rows of 0.270 um and 3,965 sites of 0.054 um, the core is
 214.110 x 164.700 um (35,263.9 um2). The tap step then placed 1,792 taps and
-1,576 end caps (98 um2), so the starting utilization is 47.8% and not the
-47.9% of the sizing. The die adds 2.808 um at the sides and 2.160 um at top
+1,576 end caps (98 um2). The outline check counts 47.92% as placement starts
+on the final run, cells, taps and macros over the core. The die adds 2.808 um at the sides and 2.160 um at top
 and bottom.
 
 ========================= ============================ ============================
@@ -985,7 +983,7 @@ macros                    5,359.4 um2 (10)             4,797.6 um2 (8)
 core                      214.110 x 164.700 um         197.964 x 152.280 um
 die                       219.726 x 169.020 um         203.580 x 156.600 um
 die area                  37,138.1 um2                 31,880.6 um2
-utilization, start        47.8% (taps as placed)       47.9%
+utilization, start        47.92%                       47.93%
 utilization, placed       49.9%                        49.8%
 ========================= ============================ ============================
 
@@ -1353,6 +1351,7 @@ signoff_release_1_3 326.4 ps      335.0 ps      314.9 ps
 c32_trial_1         321.5 ps      350.0 ps      not run
 c32_trial_2         345.9 ps      366.1 ps      not run
 c32_trial_3         346.3 ps      363.7 ps      not run
+signoff_release_1_5 334.2 ps      355.8 ps      321.2 ps
 =================== ============= ============= ==================
 
 Distance alone does not explain the growth. On c32_trial_3 the latest sinks
@@ -1365,12 +1364,15 @@ gives about 342 ps, an estimate 8 ps under the limit of 350 ps, which makes
 insertion the tightest figure of the derivative.
 
 The plan therefore reduces the insertion rather than relying on the
-extraction. The target at the tree stage is 320 ps, so that the largest rise
-from the tree stage to global route seen on the trials (28.5 ps on
-c32_trial_1) still leaves the global route under 350 ps. The reduction is
-being tried with copies of the clock gates, a stronger root drive and the
-cluster size, and its outcome goes into the run record of the trials. The
-final run's insertion check covers every sink, the 18 SRAM pins included.
+extraction, with a target of 320 ps at the tree stage. Copies of the clock
+gates changed nothing (the builder made none), and a smaller root cell made
+the tree later. Clusters of 32 sinks within 50 um, with no BUFx4 in the tree,
+take one branch level off most registers and brought the tree stage to 334.2
+ps, 14 ps over the target. The derivative is built with them
+(``runs/c32_trials.rst``). The final run's insertion check, over every sink
+with the 18 SRAM pins, gave 200.8 to 320.7 ps on the extracted layout, 29.3
+ps under the limit. The estimate at global route (355.8 ps) stays over the
+limit, and the final layout measured 9.7% under it, against 6% at 24.
 
 Power grid and drop at 32
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1395,8 +1397,9 @@ The mesh keeps its pitch and gains M9 supply pins with the die, so the drop
 follows the power per area, which rose by 2%, rather than the total power.
 The two placements at 32 differ by 1.2 mV on VDD at about the same power, so
 the change from 24 lies within the spread between placements. The estimate
-does not report where the worst drop lies. The sign-off power group gives
-the location and the figure, with the workload's activity, on the final run.
+does not report where the worst drop lies. Sign-off on the final run, with
+the workload's activity, gives 0.77% (4.88 mV) on VDD at vector bank 6 and
+0.73% (4.61 mV) on VSS at vector bank 3, both in the bank row.
 
 Against the limit of 12.6 mV (2% at SS) the estimate after placement leaves
 3.8 mV on VDD and 3.0 mV on VSS on c32_trial_3. The block takes its own
@@ -1407,18 +1410,17 @@ pins takes the rest (integration notes, Power). The sign-off figure was
 Open points at 32
 ~~~~~~~~~~~~~~~~~
 
-* Clock insertion measured 363.7 ps at global route on c32_trial_3 against
-  the limit of 350 ps. The reduction to 320 ps at the tree stage is being
-  tried.
-* The worst data endpoint of c32_trial_3 (``dp_ready`` into ``beat_ready``)
-  is 3.5 ps short of the global-route margin.
+* Clock insertion meets its limit on the extracted final layout (320.7 ps)
+  but the tree stage ends at 334.2 ps, over the 320 ps target, and the
+  global-route estimate at 355.8 ps, over the limit.
 * Not tried: the key pin span centred over the row, vector banks mirrored in
   y, the profile table bound beside the crossbar, the gather register bound
   into the channels, head-byte staging beside the head banks and a route
   guide for the write bus.
-* The cell count at the end of the flow, and the final insertion, advance,
-  hold, drop and key latency, are measured on the final run
-  (``signoff_release_1_5``).
+* On the final run (``signoff_release_1_5``) the RC slack correlation
+  misses (580 of 1,282 endpoints over 25 ps) and three endpoints of the
+  deparse fetch lose more than their stage margin, each with 290 ps or more
+  of final slack (README, Status).
 
 Verification plan
 -----------------
