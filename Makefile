@@ -41,10 +41,11 @@ include tools/tools.mk
 .PHONY: all kit synth floorplan gpl place cts grt route eco final gds views signoff pictures equivalence clean
 all: place
 
-# content stamps: a stage reruns only when the bytes of an input change
+# Content stamps: a stage reruns only when the bytes of an input change. Each make writes its own temporary
+# file, because the lanes of CI stamp the same inputs at once.
 $(STAMP)/%.md5: % FORCE
 	@mkdir -p $(@D)
-	@md5sum $< > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@md5sum $< > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 FORCE: ;
 

@@ -19,7 +19,7 @@ C32_SRAM_PINS := 18
 
 $(C32_STAMP)/%.md5: % FORCE
 	@mkdir -p $(@D)
-	@md5sum $< > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@md5sum $< > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 .PHONY: c32-src
 

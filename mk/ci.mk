@@ -5,23 +5,44 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 PLACED_DEF = $(BUILD)/gpl/gpl.def
 FLOORPLAN_DEF = $(BUILD)/floorplan/floorplan.def
 
-CI_STEPS := ci-function ci-eco-function eco-model-cases eco-model-cases-bad ci-c32-function ci-gpl ci-placed \
-  ci-equivalence ci-early ci-c32-early ci-floorplan check-floorplan-bad check-views-lef-bad check-views-timing-bad \
-  check-views-ports-bad check-views-slew-bad
+# The function checks and the placed flow share no build folder, so they run as two lanes side by side, each
+# lane's steps one after the other. The kit and the copies' sources are made first, since both lanes read them.
+CI_FUNCTION_STEPS := ci-function ci-eco-function eco-model-cases eco-model-cases-bad ci-c32-function ci-c32-early
+CI_FLOW_STEPS := ci-gpl ci-placed ci-equivalence ci-early ci-floorplan check-floorplan-bad check-views-lef-bad \
+  check-views-timing-bad check-views-ports-bad check-views-slew-bad
+CI_STEPS := $(CI_FUNCTION_STEPS) $(CI_FLOW_STEPS)
+CI_LOGS := $(CI_OUT)/logs
 
-.PHONY: ci $(CI_STEPS) check-placed-bad
+.PHONY: ci ci-sources $(CI_STEPS) check-placed-bad
 
-# every step runs, so that one failure does not hide another
+# every step runs, so that one failure does not hide another; a failed step's log ends up in the output
+ci_lane = passed=0; failed=0; \
+  for step in $(1); do \
+    start=$$(date +%s); \
+    if $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then result=passed; passed=$$((passed + 1)); \
+    else result=FAILED; failed=$$((failed + 1)); tail -30 $(CI_LOGS)/$$step.log; fi; \
+    echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+  done; \
+  echo "$$passed $$failed" > $(CI_LOGS)/$(2).count
+
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
-	  else result=FAILED; failed=$$((failed + 1)); fi; \
-	  echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
-	done; \
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory ci-sources > $(CI_LOGS)/ci-sources.log 2>&1; then sources=0; \
+	else sources=1; tail -30 $(CI_LOGS)/ci-sources.log; fi; \
+	echo "ci: ci-sources $$(test $$sources -eq 0 && echo passed || echo FAILED) in $$(( $$(date +%s) - start )) s"; \
+	( $(call ci_lane,$(CI_FUNCTION_STEPS),function) ) & \
+	( $(call ci_lane,$(CI_FLOW_STEPS),flow) ) & \
+	wait; \
+	read function_passed function_failed < $(CI_LOGS)/function.count || { function_passed=0; function_failed=1; }; \
+	read flow_passed flow_failed < $(CI_LOGS)/flow.count || { flow_passed=0; flow_failed=1; }; \
+	passed=$$((function_passed + flow_passed + 1 - sources)); failed=$$((function_failed + flow_failed + sources)); \
+	echo "ci: every step in $$(( $$(date +%s) - start )) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+ci-sources:
+	$(MAKE) --no-print-directory kit eco-src c32-src
 
 # design.json, the lock and the testbench
 ci-function:
