@@ -6,7 +6,7 @@ C32_SIZE := 32
 C32_BUILD ?= $(BUILD)_$(C32)
 
 # with one folder the copy would feed the base flow's rules and overwrite release 1.3's database
-ifeq ($(C32_NESTED)$(abspath $(C32_BUILD)),$(abspath $(BUILD)))
+ifeq ($(abspath $(C32_BUILD)),$(abspath $(BUILD)))
 $(error C32_BUILD must differ from BUILD ($(BUILD)))
 endif
 C32_SRC := $(C32_BUILD)/src
@@ -52,7 +52,7 @@ C32_MAKE = $(MAKE) --no-print-directory BUILD=$(C32_BUILD) FLOW_CONFIG=$(C32) RT
 c32/%: $(C32_SRC)/design.json
 	$(C32_MAKE) $*
 
-# the bench, its sizes and the four-state run on the copy
+# testbench, four-state run and scan shift of the copy
 .PHONY: c32-bench c32-xcheck c32-scan-shift
 
 c32-bench: $(C32_SRC)/design.json
