@@ -259,9 +259,12 @@ def latency_from_report(path):
     bench = report.get("checks", {}).get("bench")
     if not bench:
         raise ValueError(f"{path} holds no bench check")
-    runs = {item["name"]: item["status"] for item in bench.get("items", [])}
-    if runs.get(KEY_LATENCY_RUN) != "pass":
-        raise ValueError(f"{path}: {KEY_LATENCY_RUN} is {runs.get(KEY_LATENCY_RUN, 'missing')}, not pass")
+    # a run may carry more plusargs after the test's own, such as the size of a derivative
+    runs = {item["name"]: item["status"] for item in bench.get("items", [])
+            if item["name"] == KEY_LATENCY_RUN or item["name"].startswith(KEY_LATENCY_RUN + ",")}
+    if len(runs) != 1 or list(runs.values()) != ["pass"]:
+        raise ValueError(f"{path}: {KEY_LATENCY_RUN} is {', '.join(f'{n} {v}' for n, v in runs.items()) or 'missing'}, "
+                         "not one run that passed")
     figures = {name: entry["value"] for name, entry in bench.get("figures", {}).items()
                if name in KEY_LATENCY_FIGURES}
     if not figures:
