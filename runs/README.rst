@@ -54,6 +54,11 @@ Run                      Stage reached  WNS (ps)   TNS (ps) Hold (ps) Overflow  
 `eco1_names`_            ECO, checks    +99.3      0        +10.8     \-         0 (0)     51.2%        15,422
 `eco1_ready_fix`_        ECO, checks    +109.2     0        +10.5     \-         0 (0)     51.1%        15,413
 `signoff_release_1_4`_   sign-off PASS  +109.2     0        +10.5     \-         0 (0)     51.1%        15,413
+`c32_trial_1`_           global route   +38.8      0        +10.1     \-         \-        51.6%        18,196
+`c32_trial_2`_           global route   +61.9      0        +10.0     \-         \-        \-           \-
+`c32_trial_3`_           global route   +84.0      0        +10.0     \-         \-        52.3%        18,443
+`c32_trial_4`_           sign-off FAIL  +87.6      0        +9.8      896        0 (0)     51.9%        18,179
+`signoff_release_1_5`_   sign-off PASS  +87.6      0        +9.8      896        0 (0)     51.9%        18,179
 ======================== ============== ========== ======== ========= ========== ========= ============ =============
 
 The three trials of release 1.2 start from the clock tree of
@@ -70,6 +75,14 @@ the flow's own. ``signoff_scan_tail`` failed sign-off's equivalence, and its
 slacks are the flow's. The overflow of the tail builds and of
 ``signoff_scan_tail`` was not kept, and the area of the runs that stopped
 before the final database is their utilization times the core.
+
+The ``c32`` trials of release 1.5 build the derivative at 32 containers
+(``c32_trials.rst``) on its own core of 35,264 um2, over which its
+utilization is counted. Their slacks up to global route are the flow's own,
+and the overflow of the first three was not kept. ``c32_trial_4`` and
+``signoff_release_1_5`` have the same layout and the sign-off's slacks.
+``signoff_release_1_5.png`` and ``signoff_release_1_5_units.png`` are the
+derivative's final layout and its cells coloured by unit.
 
 The ``eco1`` trials of release 1.4 apply functional ECO 1 to the rebuilt
 database of ``signoff_release_1_3`` (``eco1_trials.rst``); the first three
@@ -126,6 +139,11 @@ sign-off deck outside the rules that stock blocks break too.
 .. _eco1_names: eco1_trials.rst
 .. _eco1_ready_fix: eco1_trials.rst
 .. _signoff_release_1_4: signoff_release_1_4.rst
+.. _c32_trial_1: c32_trials.rst
+.. _c32_trial_2: c32_trials.rst
+.. _c32_trial_3: c32_trials.rst
+.. _c32_trial_4: c32_trials.rst
+.. _signoff_release_1_5: signoff_release_1_5.rst
 
 .. image:: signoff_release_1_3.png
    :width: 640
