@@ -171,6 +171,24 @@ before, and on this run's report gives:
 
    PASS key_latency:limit: bench_key_latency_cycles 5, bench_max_key_latency_cycles 5; limit 7 cycles
 
+Made again at 925d20d
+---------------------
+
+The same command in a fresh clone of 925d20d, the commit of the key latency
+check's fix, gave the same final DEF (19443ee8d37037093c6deb40c80053e9),
+SIGNOFF PASS with 28 checks passed and the same recorded figures. Its own
+checks gave the same lines as above, and the key latency check passed in the
+make run:
+
+.. code-block:: text
+
+   PASS key_latency:limit: bench_key_latency_cycles 5, bench_max_key_latency_cycles 5; limit 7 cycles
+
+The scan shift, the four-state run and the views' read-back (15 of 15 and 51
+of 51) passed again. Make ended with its error status only because of the two
+flow results (``c32-own-checks: check-rc FAILED`` and ``check-margins
+FAILED``), as in the first run.
+
 Against release 1.3
 -------------------
 
