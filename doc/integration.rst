@@ -3,8 +3,8 @@ Genoa-PHV integration notes
 
 Genoa-PHV is one hard block, ``genoa_phv``, placed once in each of the 32
 switch pipelines between the parser and the match-action stages. It is
-delivered at ``NUM_CONTAINERS`` = 24 as a routed block of 211.680 x
-162.810 um with 8 SRAM macros inside (6 vector banks and 2 head banks).
+delivered at ``NUM_CONTAINERS`` = 24 as a routed block of 203.580 x
+156.600 um with 8 SRAM macros inside (6 vector banks and 2 head banks).
 Containers 24 to 31 do not exist in it, and the interface document states how
 the ports and registers treat them. Its ports, data formats and registers
 are specified in the document Genoa-PHV interface, and its
@@ -38,7 +38,9 @@ Clock     Period           Note
 ========= ================ ============================================================
 ``clk``   943 ps           enters at the centre of the south edge, insertion at most
                            350 ps at SS to balance with the parser and stage blocks
-``pclk``  10 ns            asynchronous to ``clk``
+``pclk``  10 ns            asynchronous to ``clk``; the ratio of the two periods and
+                           the pauses of ``pclk`` as the interface document, Clocks,
+                           resets and modes, requires
 both      10 ns in shift   scan shift at 100 MHz
 ========= ================ ============================================================
 
@@ -85,6 +87,10 @@ before it mean nothing after it. The stages and the traffic manager are
 therefore reset with ``rst_n``. A write-back for a slot from before the reset
 must not be sent afterwards, because it cannot be told from a write-back for a
 new packet that has taken the same slot and would be written into that packet.
+The key that leaves in the cycle before edge E + 3 of the reset (interface
+document, Clocks, resets and modes) carries a slot number from before the
+reset, and the stage must send no write-back for it, even when its own reset
+has already ended.
 A write-back to a slot that is not waiting for one is dropped and counted in
 ``ERR_WB``. The parser restarts with a beat 0 (a beat 1 or 2 with no packet in
 progress is dropped and counted in ``ERR_ORDER``). The block clears
@@ -157,7 +163,7 @@ figures below are from the extracted final layout of run
 ============================ ============================ ============================
 Item                         ``genoa_phv`` (1.3, 1.4)     ``genoa_phv_c32`` (1.5)
 ============================ ============================ ============================
-die                          211.680 x 162.810 um         219.726 x 169.020 um
+die                          203.580 x 156.600 um         219.726 x 169.020 um
 vector banks, head banks     6 and 2                      8 and 2
 parser lanes used            0 to 11                      0 to 15
 ``prs_enable`` bits read     11:0                         15:0

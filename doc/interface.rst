@@ -21,15 +21,17 @@ mask bits that read zero              24 to 31     28 to 31     none
 Clocks, resets and modes
 ------------------------
 
-=========== ======================= ==============================================
+=========== ======================= ===========================================================
 Signal      Domain                  Meaning
-=========== ======================= ==============================================
+=========== ======================= ===========================================================
 ``clk``     core, 943 ps            every port except APB and scan
 ``rst_n``   ``clk``                 core reset, active low, asynchronous input
-``pclk``    APB, 10 ns              asynchronous to ``clk``
+``pclk``    APB, 10 ns              asynchronous to ``clk``. The ``clk`` period must be at most
+                                    a quarter of the ``pclk`` period. ``pclk`` may stop between
+                                    APB transfers, while no access is under way.
 ``presetn`` ``pclk``                APB reset, active low, asynchronous input
 ``scan_en`` both                    scan shift enable, 0 in functional mode
-=========== ======================= ==============================================
+=========== ======================= ===========================================================
 
 Each reset passes a two-flop synchronizer in its own domain and then acts
 synchronously. A reset pulse that stays low for at least one full period of its
@@ -94,7 +96,9 @@ Handshakes
 
 Every ``valid``/``ready`` pair follows one rule. A transfer happens on a rising
 edge of ``clk`` at which both are high. ``valid`` never waits for ``ready``,
-and the payload is held while ``valid`` is high and ``ready`` is low. Every
+and the payload is held while ``valid`` is high and ``ready`` is low. Once
+high, an input ``valid`` stays high until its transfer, unless the sender is
+reset. Every
 ``ready`` the block drives comes from a register. The one exception is edge
 E + 3 of a core reset, at which ``dp_valid`` falls as described above.
 
@@ -178,8 +182,8 @@ and above ``dp_bytes`` are zero. ``dp_bytes`` is 0 only on the single beat of
 an empty packet, which has both ``dp_first`` and ``dp_last`` set. The outputs
 are held while ``dp_valid`` is high and ``dp_ready`` is low, except at edge
 E + 3 of a core reset. While ``dp_valid`` is low, ``dp_data``, ``dp_first``,
-``dp_last`` and ``dp_bytes`` hold the last beat, and are zero before the first
-beat after a reset.
+``dp_last`` and ``dp_bytes`` hold the last beat, and are zero from edge E + 3
+of a core reset until the first beat after it.
 
 Packet life
 -----------
@@ -192,12 +196,15 @@ sampled. After beat 2 the packet waits for its key.
 the order in which their beats 2 were taken. A packet waits for its key from
 the edge at which its beat 2 is taken to the edge at which its request is
 accepted. ``key_req_ready`` is low in the cycle after each accepted request and
-while no packet waits, and it is never high in two consecutive cycles. A
+while no packet waits, and it is never high in two consecutive cycles. While a
+packet waits, it is high in every other cycle. When beat 2 is taken at edge b
+and no other packet waits, it is first high in the cycle after edge b + 2, so
+the request can be taken at b + 3. A
 request accepted at edge t gives ``key_valid`` high for the one cycle after
 edge t + 5, that is a latency of 5 cycles, with ``key_slot`` and ``key_data``,
 unless a core reset clears it first. ``key_slot`` and ``key_data`` hold the
-last key while ``key_valid`` is low, and are zero before the first key after a
-reset.
+last key while ``key_valid`` is low, and are zero from edge E + 3 of a core
+reset until the first key after it.
 
 After its key the packet waits for exactly one write-back beat, whose
 ``wb_slot`` names it. The slot waits for it from edge t + 6, the edge after
@@ -211,7 +218,20 @@ After its write-back the packet waits for the deparser. Packets are deparsed in
 the order in which their write-back beats were accepted, which may differ from
 key order. A write-back that writes fewer words never overtakes an earlier one. The deparser reads the vector after all write-back writes of the
 packet have landed. The slot is free again once the deparser has read it.
-``prs_ready`` is low while no slot is free and a beat 0 could not be taken.
+``prs_ready`` is low while no slot is free, also for beats 1 and 2 of the
+packet that took the last slot.
+
+Apart from a core reset, two bounds hold. ``prs_ready`` is never low in more
+than two consecutive cycles while a slot is free, because it is computed from
+the free slots less those that the beats 0 in flight may take. While
+``wb_valid`` is high, ``wb_ready`` is low in at most five consecutive cycles as
+long as the parser sends the beats of each packet in order. The two-entry
+input buffer frees an entry once its beat is written into the banks, which
+takes at most two cycles in which the banks' write port carries no parser beat
+0 or 1, and beats in order leave one such cycle in every three. A parser that
+sends a beat 0 or 1 in every cycle, restarting packets or out of order, holds
+``wb_ready`` low for as long as it does so while a write-back is in the
+buffer.
 
 Sustained rate: with key requests and write-backs answered promptly, the block
 deparses one packet every four cycles.
@@ -261,7 +281,9 @@ Address         Name       Access Fields
 p is the profile, 0 to 15. Mask bits N to 31 read zero and ignore writes, so
 MASK p reads 0x00FFFFFF after a reset at N = 24. Each select field stores and
 reads back all 5 bits, 0 to 31, and a select of N or more gives a key slot of
-zero. A counter increments by one for each event and stops at 0xFFFF. A write
+zero. A counter increments by one for each event and stops at 0xFFFF.
+``ERR_START``, ``ERR_ORDER``, ``ERR_HEAD`` and ``ERR_WB`` increment at edge
+t + 2 for the beat or write-back accepted at edge t. A write
 clears a counter at one ``clk`` edge, and a clear at the edge at which an event
 would increment the counter leaves it at zero.
 
@@ -290,7 +312,7 @@ address and data held, and the slave asserts ``apb_pready`` for one cycle when
 the acknowledge returns, with ``apb_prdata`` and ``apb_pslverr``. A table
 register changes at one ``clk`` edge. A new request is raised only after the
 previous acknowledge has been seen low, so every transfer completes on its own
-acknowledge.
+acknowledge, at the clock ratio that Clocks, resets and modes requires.
 
 Let X be the first ``clk`` edge after the slave raises a request. The ``clk``
 logic sees the request at edge X + 2, or at X + 3 when the first synchronizer

@@ -337,9 +337,12 @@ bit and has no effect. So does one that it first sees at the edge after the
 reset ends, because that request rose while the reset was on. The interface
 document gives the edges. The ``pclk`` side ends a transfer only on an
 acknowledge and raises a new request only once the acknowledge is low. After a
-``presetn`` reset it starts as if an acknowledge were still high, until the
-synchronized acknowledge reads low. No transfer therefore completes on a stale
-acknowledge, and none waits for ever.
+``presetn`` reset it raises no request until the synchronized acknowledge reads
+low. With the ``clk`` period at most a quarter of the ``pclk`` period
+(interface document, Clocks, resets and modes), the acknowledge of a request
+that the reset abandoned reaches the synchronizer before the slave leaves
+reset. No transfer therefore completes on a stale acknowledge, and none waits
+for ever.
 
 Slot numbers across a core reset (design review, R8). Slot numbers issued
 before a ``rst_n`` reset mean nothing after it. The block cannot tell a late
@@ -709,7 +712,7 @@ there.
 Clock plan
 ~~~~~~~~~~
 
-``clk`` enters at the centre of the south edge (x = 105.8) and runs on a trunk
+``clk`` enters at the centre of the south edge (x = 101.79) and runs on a trunk
 to the middle of the die, which lies in the channel of the third and eastmost
 bank pair. The tree is built on M5 and above with non-default rules. The SRAM
 clock pins join the register tree rather than a separate macro tree, so that
