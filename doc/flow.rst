@@ -825,7 +825,15 @@ global-route length of the nets that reach one unit (``UNIT``, by default
 global routes.
 
 Pin sides, macro orientation, keep-outs, channels and the scan chains are held
-by ``scripts/check_floorplan.py`` (``make ci-floorplan``).
+by ``scripts/check_floorplan.py`` (``make ci-floorplan``), and the macros'
+legality, constraints that match, the constrained endpoints and the supplies by
+``scripts/check_placed.tcl`` (``make ci-placed``). Both read the floorplan and
+placed DEFs and the settings of one level, and take its macro count from the
+``NUM_CONTAINERS`` default of that level's own top RTL (``TOP_RTL``, the
+``genoa_phv.sv`` of the level's RTL list). CI runs both on the base, and the
+derivative's own checks on its databases. ``make check-size-bad
+SIZE_BAD_TOP=FILE`` gives them another level's top and must see each fail its
+macro count.
 
 The insertion delay is the late arrival of the rising edge at each register
 clock pin of ``clk`` and at every SRAM clock pin, with the constraints'
@@ -895,8 +903,10 @@ rebuilt unless the base or the ECO level is also named.
 
 The own checks of the derivative are those of the base, on its own databases:
 insertion with 18 SRAM clock pins, outline, SLVT share, key latency, the RC
-correlation, the stage margins, the scan shift, the four-state run of the
-copy and the read-back of its views. The RC tables and the stage margins are
+correlation, the stage margins, the floorplan and placed-design checks (ten
+macros), the same two given the base's top (``make c32-size-bad``, which must
+fail their macro counts), the scan shift, the four-state run of the copy and
+the read-back of its views. The RC tables and the stage margins are
 the base's, as released with 1.3, and are not refitted for the derivative.
 
 A further configuration needs a folder under ``flow/settings/``, a source

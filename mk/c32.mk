@@ -69,9 +69,9 @@ c32-scan-shift:
 SIGNOFF_C32_OUT ?= build/signoff_$(notdir $(C32_BUILD))
 C32_CHECKS := CHECK_RUN=$(C32_BUILD) SIGNOFF_REPORT=$(SIGNOFF_C32_OUT)/report.json
 C32_OWN_CHECKS := check-insertion check-outline check-slvt check-key-latency check-rc rc-path-changes check-margins \
-  c32-scan-shift c32-xcheck c32-views-read-back
+  ci-floorplan ci-placed c32-size-bad c32-scan-shift c32-xcheck c32-views-read-back
 
-.PHONY: c32-own-checks c32-views-read-back signoff-c32
+.PHONY: c32-own-checks c32-views-read-back c32-size-bad signoff-c32
 
 c32-own-checks:
 	@status=0; \
@@ -82,6 +82,10 @@ c32-own-checks:
 	  esac || { echo "c32-own-checks: $$check FAILED"; status=1; }; \
 	done; \
 	test $$status -eq 0 && echo "c32-own-checks: every check passed"; exit $$status
+
+# the placement checks given the base's size on the derivative's placement
+c32-size-bad: $(C32_SRC)/design.json
+	$(C32_MAKE) check-size-bad SIZE_BAD_TOP=rtl/$(TOP).sv
 
 c32-views-read-back: $(C32_SRC)/design.json
 	$(C32_MAKE) views

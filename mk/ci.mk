@@ -4,6 +4,8 @@ CI_OUT := build/signoff_ci
 CI_CHECKS := lock,design,bench,coverage,mutants
 PLACED_DEF = $(BUILD)/gpl/gpl.def
 FLOORPLAN_DEF = $(BUILD)/floorplan/floorplan.def
+# the top of the level's own sources, whose NUM_CONTAINERS default gives the macro count of the placement checks
+TOP_RTL = $(firstword $(filter %/$(TOP).sv,$(RTL)))
 
 # The function checks and the placed flow share no build folder, so they run as two lanes side by side, each
 # lane's steps one after the other. The kit and the copies' sources are made first, since both lanes read them.
@@ -13,7 +15,7 @@ CI_FLOW_STEPS := ci-gpl ci-placed ci-equivalence ci-early ci-floorplan check-flo
 CI_STEPS := $(CI_FUNCTION_STEPS) $(CI_FLOW_STEPS)
 CI_LOGS := $(CI_OUT)/logs
 
-.PHONY: ci ci-sources $(CI_STEPS) check-placed-bad
+.PHONY: ci ci-sources $(CI_STEPS) check-placed-bad check-size-bad
 
 # every step runs, so that one failure does not hide another; a failed step's log ends up in the output
 ci_lane = passed=0; failed=0; \
@@ -74,7 +76,7 @@ ci-gpl: gpl
 # unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies
 ci-placed:
 	@test -f $(PLACED_DEF) || { echo "ci-placed: no $(PLACED_DEF)"; exit 1; }
-	status=0; KIT=$(KIT_DIR)/kit.tcl DEF=$(PLACED_DEF) SDC_FUNC=constraints/$(TOP)_func.sdc SDC_SHIFT=constraints/$(TOP)_shift.sdc \
+	status=0; TOP_RTL=$(TOP_RTL) KIT=$(KIT_DIR)/kit.tcl DEF=$(PLACED_DEF) SDC_FUNC=constraints/$(TOP)_func.sdc SDC_SHIFT=constraints/$(TOP)_shift.sdc \
 	  openroad -no_splash -no_init -exit scripts/check_placed.tcl > $(BUILD)/gpl/check_placed.log 2>&1 || status=$$?; \
 	  grep -E '^(PASS|FAIL)|passed,' $(BUILD)/gpl/check_placed.log; exit $$status
 
@@ -90,15 +92,17 @@ ci-c32-early:
 	signoff run $(C32_SIGNOFF_CONFIG) -D build=$(C32_BUILD) --early $(C32_BUILD)/synth/synth.v --out $(CI_OUT)/c32_early \
 	  -j $(THREADS)
 
+# the flow's floorplan settings file reads the values of FLOW_CONFIG's folder after its own, as the flow does
 ci-floorplan: $(KIT_DIR)/kit.tcl
 	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \
-	  --settings flow/settings/floorplan.tcl $(KIT_DIR)/kit.tcl
+	  --settings flow/settings/floorplan.tcl $(KIT_DIR)/kit.tcl --top $(TOP_RTL)
 
 # the floorplan check must fail on a macro turned by 90 degrees and a pin on the wrong edge
 check-floorplan-bad: $(KIT_DIR)/kit.tcl
 	@mkdir -p $(BUILD)
 	@status=0; python3 scripts/check_floorplan.py --floorplan tests/cases/floorplan_rotated.def \
 	  --placed tests/cases/floorplan_rotated.def --settings flow/settings/floorplan.tcl $(KIT_DIR)/kit.tcl \
+	  --top rtl/$(TOP).sv \
 	  > $(BUILD)/floorplan_rotated.log || status=$$?; \
 	  grep -E '^FAIL (macros:orientation|pins:edges)|passed,' $(BUILD)/floorplan_rotated.log; \
 	  test $$status -ne 0 && grep -q '^FAIL macros:orientation' $(BUILD)/floorplan_rotated.log \
@@ -108,9 +112,26 @@ check-floorplan-bad: $(KIT_DIR)/kit.tcl
 # the placed-design check must fail on a constraint that matches nothing
 check-placed-bad:
 	@test -f $(PLACED_DEF) || { echo "check-placed-bad: no $(PLACED_DEF)"; exit 1; }
-	@status=0; KIT=$(KIT_DIR)/kit.tcl DEF=$(PLACED_DEF) SDC_FUNC=constraints/$(TOP)_func.sdc \
+	@status=0; TOP_RTL=$(TOP_RTL) KIT=$(KIT_DIR)/kit.tcl DEF=$(PLACED_DEF) SDC_FUNC=constraints/$(TOP)_func.sdc \
 	  SDC_SHIFT=tests/cases/placed_unmatched.sdc openroad -no_splash -no_init -exit scripts/check_placed.tcl \
 	  > $(BUILD)/placed_unmatched.log 2>&1 || status=$$?; \
 	  grep -E '^FAIL|passed,' $(BUILD)/placed_unmatched.log; \
 	  test $$status -ne 0 && grep -q '^FAIL sdc:shift:matches' $(BUILD)/placed_unmatched.log \
 	    && echo "check-placed-bad: the check fails on tests/cases/placed_unmatched.sdc as it must"
+
+# Both placement checks take the macro count from the size of the level that they are given. Given a placement
+# with another level's top, each must fail its macro count: make check-size-bad SIZE_BAD_TOP=<other top>.
+SIZE_BAD_TOP ?=
+
+check-size-bad: $(KIT_DIR)/kit.tcl
+	@test -n "$(SIZE_BAD_TOP)" && test -f $(PLACED_DEF) || { echo "check-size-bad: no SIZE_BAD_TOP or no $(PLACED_DEF)"; exit 1; }
+	@status=0; python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \
+	  --settings flow/settings/floorplan.tcl $(KIT_DIR)/kit.tcl --top $(SIZE_BAD_TOP) > $(BUILD)/floorplan_size_bad.log \
+	  || status=$$?; grep -E '^FAIL|passed,' $(BUILD)/floorplan_size_bad.log; \
+	  test $$status -ne 0 && grep -q '^FAIL macros:count' $(BUILD)/floorplan_size_bad.log \
+	    && echo "check-size-bad: the floorplan check fails its macro count with $(SIZE_BAD_TOP) as it must"
+	@status=0; TOP_RTL=$(SIZE_BAD_TOP) KIT=$(KIT_DIR)/kit.tcl DEF=$(PLACED_DEF) SDC_FUNC=constraints/$(TOP)_func.sdc \
+	  SDC_SHIFT=constraints/$(TOP)_shift.sdc openroad -no_splash -no_init -exit scripts/check_placed.tcl \
+	  > $(BUILD)/placed_size_bad.log 2>&1 || status=$$?; grep -E '^FAIL|passed,' $(BUILD)/placed_size_bad.log; \
+	  test $$status -ne 0 && grep -q '^FAIL macros:legal' $(BUILD)/placed_size_bad.log \
+	    && echo "check-size-bad: the placed-design check fails its macro count with $(SIZE_BAD_TOP) as it must"

@@ -20,15 +20,20 @@ HALO_UM = 1.0
 CHANNEL_UM = 14.0
 
 
-def delivered_containers(top="rtl/genoa_phv.sv"):
-    """The default of NUM_CONTAINERS in the top, which sets the vector bank count."""
-    found = re.findall(r"parameter\s+int\s+NUM_CONTAINERS\s*=\s*(\d+)", open(top).read())
+def level_containers(top):
+    """The default of NUM_CONTAINERS in the top RTL of the level being checked, which sets the vector bank count."""
+    with open(top) as handle:
+        found = re.findall(r"parameter\s+int\s+NUM_CONTAINERS\s*=\s*(\d+)", handle.read())
     if len(found) != 1:
-        raise SystemExit(f"check_floorplan: no single NUM_CONTAINERS default in {top}")
+        raise ValueError(f"no single NUM_CONTAINERS default in {top}")
     return int(found[0])
 
 
-MACRO_COUNTS = {"fakeregfile_128x64": delivered_containers() // 4, "fakeram7_64x256": 2}
+def macro_counts(containers):
+    """One vector bank per four containers, and two head banks."""
+    return {"fakeregfile_128x64": containers // 4, "fakeram7_64x256": 2}
+
+
 MACRO_ORIENTATIONS = {"N", "FN"}
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 POWER_LAYERS = {"M8", "M9"}
@@ -299,15 +304,15 @@ def check_masters(results, design, masters, label):
     return not unknown
 
 
-def check_macros(results, design, masters):
+def check_macros(results, design, masters, want):
     units = design["units"]
     macros = {name: c for name, c in design["components"].items()
               if masters.get(c["master"], {}).get("class", "").startswith("BLOCK")}
     counts = defaultdict(int)
     for component in macros.values():
         counts[component["master"]] += 1
-    results.check(dict(counts) == MACRO_COUNTS, "macros:count",
-                  ", ".join(f"{counts.get(k, 0)} {k} (want {v})" for k, v in MACRO_COUNTS.items()))
+    results.check(dict(counts) == want, "macros:count",
+                  ", ".join(f"{counts.get(k, 0)} {k} (want {v})" for k, v in want.items()))
     unplaced = [n for n, c in macros.items() if not c["placed"]]
     results.check(not unplaced, "macros:placed", f"{len(unplaced)} unplaced {' '.join(unplaced[:4])}")
     wrong = [f"{n} {c['orientation']}" for n, c in macros.items() if c["orientation"] not in MACRO_ORIENTATIONS]
@@ -573,6 +578,8 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF as placement starts")
     parser.add_argument("--placed", required=True, help="DEF after global placement with the chains stitched")
     parser.add_argument("--settings", nargs="+", required=True, help="the flow's Tcl settings")
+    parser.add_argument("--top", required=True,
+                        help="top RTL of the level being checked, whose NUM_CONTAINERS default sets the macro count")
     parser.add_argument("--lef", nargs="*", default=None, help="LEF files; default the kit's")
     args = parser.parse_args()
 
@@ -604,7 +611,9 @@ def main():
             print(f"note: placed utilization {outline[0]:.2f}%")
         unplaced = [n for n, c in placed["components"].items() if not c["placed"]]
         results.check(not unplaced, "placed:all", f"{len(placed['components'])} instances, {len(unplaced)} unplaced")
-        check_macros(results, placed, masters)
+        containers = level_containers(args.top)
+        print(f"note: {containers} containers in {args.top}")
+        check_macros(results, placed, masters, macro_counts(containers))
         check_pins(results, placed)
         check_power(results, placed)
         check_scan(results, placed, masters)

@@ -1,4 +1,5 @@
-# usage: openroad -exit -no_init scripts/check_placed.tcl, with KIT (kit.tcl), DEF and SDC_FUNC, SDC_SHIFT set
+# usage: openroad -exit -no_init scripts/check_placed.tcl, with KIT (kit.tcl), DEF, SDC_FUNC, SDC_SHIFT and TOP_RTL
+# (the top RTL of the level being checked) set
 source $::env(KIT)
 
 set passed 0
@@ -114,16 +115,26 @@ foreach inst $macros {
     }
   }
 }
-# six vector banks at 24 containers, one per four containers, and two head banks
-set top_channel [open rtl/genoa_phv.sv]
-set top_text [read $top_channel]
-close $top_channel
-if {![regexp {parameter\s+int\s+NUM_CONTAINERS\s*=\s*(\d+)} $top_text -> containers]} {
-  error "check_placed: no NUM_CONTAINERS default in rtl/genoa_phv.sv"
+# one vector bank per four containers of the level being checked, and two head banks
+set containers ""
+if {![info exists ::env(TOP_RTL)] || [catch {open $::env(TOP_RTL)} top_channel]} {
+  result 0 "macros:size" "no top RTL to take the size from (TOP_RTL)"
+} else {
+  set top_text [read $top_channel]
+  close $top_channel
+  if {[regexp -all {parameter\s+int\s+NUM_CONTAINERS\s*=} $top_text] != 1
+      || ![regexp {parameter\s+int\s+NUM_CONTAINERS\s*=\s*(\d+)} $top_text -> containers]} {
+    set containers ""
+    result 0 "macros:size" "no single NUM_CONTAINERS default in $::env(TOP_RTL)"
+  } else {
+    puts "note: $containers containers in $::env(TOP_RTL)"
+  }
 }
-set want_macros [expr {$containers / 4 + 2}]
-result [expr {[llength $macros] == $want_macros && ![llength $illegal]}] "macros:legal" \
-  "[llength $macros] of $want_macros macros[expr {[llength $illegal] ? ", [join $illegal {; }]" : ", fixed, inside, on grid, R0 or MY, apart"}]"
+if {$containers ne ""} {
+  set want_macros [expr {$containers / 4 + 2}]
+  result [expr {[llength $macros] == $want_macros && ![llength $illegal]}] "macros:legal" \
+    "[llength $macros] of $want_macros macros[expr {[llength $illegal] ? ", [join $illegal {; }]" : ", fixed, inside, on grid, R0 or MY, apart"}]"
+}
 
 # supplies
 set loose {}
