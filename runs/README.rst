@@ -80,7 +80,9 @@ The ``c32`` trials of release 1.5 build the derivative at 32 containers
 (``c32_trials.rst``) on its own core of 35,264 um2, over which its
 utilization is counted. Their slacks up to global route are the flow's own,
 and the overflow of the first three was not kept. ``c32_trial_4`` and
-``signoff_release_1_5`` have the same layout and the sign-off's slacks.
+``signoff_release_1_5`` have the same layout and the sign-off's slacks, as do
+the whole runs made again at 925d20d and 63427d3, which have no row of their
+own (``signoff_release_1_5.rst``).
 ``signoff_release_1_5.png`` and ``signoff_release_1_5_units.png`` are the
 derivative's final layout and its cells coloured by unit.
 

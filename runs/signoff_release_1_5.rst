@@ -118,6 +118,8 @@ Own checks
    51 passed, 0 failed
 
 The outline, SLVT, insertion, scan shift, four-state and views checks passed.
+The floorplan and placed-design checks were not among this run's own checks;
+they ran on the same layout at 63427d3 (below).
 The insertion check reaches every register clock pin and all 18 SRAM clock
 pins of ``clk``; the latest sink is a gated select register of the key unit.
 The views' read-back found the abstract at the die's size with 2,017 signal
@@ -188,6 +190,54 @@ The scan shift, the four-state run and the views' read-back (15 of 15 and 51
 of 51) passed again. Make ended with its error status only because of the two
 flow results (``c32-own-checks: check-rc FAILED`` and ``check-margins
 FAILED``), as in the first run.
+
+Placement checks, made again at 63427d3
+---------------------------------------
+
+``scripts/check_floorplan.py`` and ``scripts/check_placed.tcl`` took their
+macro count from the frozen ``rtl/genoa_phv.sv`` (24 containers, six vector
+banks), so they could not judge the derivative, and neither of the runs above
+ran them on it. From commit 63427d3 both take the size from the top of the
+level checked, and the derivative's own checks run them on its floorplan and
+placed DEFs, and once more with the base's top (``make c32-size-bad``), where
+each must fail its macro count.
+
+The same command in a fresh clone of 63427d3 (run 22:48 to 23:34 UTC on
+2026-12-21, 46 minutes) gave the same final DEF
+(19443ee8d37037093c6deb40c80053e9), SIGNOFF PASS with 28 checks passed, and
+recorded figures equal to those in ``runs/signoff.csv``. The other own checks
+gave the lines above, the key latency check passing. The placement checks
+gave:
+
+.. code-block:: text
+
+   PASS floorplan:utilization: 47.92% of a 214.11 x 164.70 um core, target 48.0% within 1.0
+   note: 32 containers in build/genoa_phv_c32/src/rtl/genoa_phv.sv
+   PASS macros:count: 8 fakeregfile_128x64 (want 8), 2 fakeram7_64x256 (want 2)
+   PASS macros:orientation: all R0 or MY
+   PASS macros:keepout: every macro has a keep-out of 1.0 um
+   PASS macros:channels: every channel beside a macro is 14.0 um of rows or has none
+   PASS macros:pin_channels: 10 pin edges with at least 14.0 um between halos
+   PASS pins:edges: every pin on its edge
+   PASS pins:layers: edge pins on layers across the edge
+   PASS scan:balance: clk chains of 994 to 995 flops, pclk chain 84
+   35 passed, 0 failed
+   PASS sdc:func:constrained: 0 unconstrained endpoints, 2 bounded by set_max_delay alone, 0 unclocked registers
+   PASS macros:legal: 10 of 10 macros, fixed, inside, on grid, R0 or MY, apart
+   9 passed, 0 failed
+   FAIL macros:count: 8 fakeregfile_128x64 (want 6), 2 fakeram7_64x256 (want 2)
+   check-size-bad: the floorplan check fails its macro count with rtl/genoa_phv.sv as it must
+   FAIL macros:legal: 10 of 8 macros, fixed, inside, on grid, R0 or MY, apart
+   check-size-bad: the placed-design check fails its macro count with rtl/genoa_phv.sv as it must
+
+The settings items (utilization 0.48, aspect 1.3, 1 um halo, 14 um pin
+channel, pin layers M4 and M6, M5 and M7, signals on M2 to M7) and the
+power, supply and scan items passed as well: 16 chains from ``scan_in`` to
+``scan_out``, 15,000 of 15,000 flops, chain 15 on ``pclk``. Both checks pass,
+so the layout was not changed. Make ended with its error status only for the
+two flow results, as before. CI at 63427d3 (fresh clone, empty HOME): 17 of
+17 steps passed in 349 s, the base's floorplan and placed-design checks
+among them.
 
 Against release 1.3
 -------------------
